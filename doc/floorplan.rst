@@ -24,24 +24,25 @@ H is rounded up to whole rows (3.78 um) and W to whole sites (0.48 um). The
 die adds 10.08 um on the west and east sides and 11.34 um on the south and
 north sides, which leaves room for the pins and their buffers.
 
-The macros take 868,589 um2. With the plan's estimate of 550,000 um2 of
-cells this gives:
+The macros take 868,589 um2.
+
+The outline was sized this way from the synthesis of the RTL at commit
+29f1c7b (749,531 um2 of cells) and is frozen since RTL freeze. Its numbers
+stand in ``flow/outline.mk``, which both the flow and ``flow/floorplan.py``
+read, so no synthesis setting can move or grow it. The floorplan check now
+holds synthesis to 53% of that core instead.
 
 ==================  ==================  =======================
-Item                Size                Note
+Item                Size (um)           Note
 ==================  ==================  =======================
-Core                2007.36 x 1338.12   2.686 mm2, 52.8%
-Die                 2027.52 x 1360.80   2.759 mm2
+Core                2143.68 x 1428.84   3.063 mm2, 52.8%
+Die                 2163.84 x 1451.52   3.141 mm2, 1.49:1
 ==================  ==================  =======================
-
-While the units are incomplete, the Makefile sizes the outline from that
-estimate (``CELL_AREA_UM2 = 550000``). Once the RTL is complete it is sized
-from the synthesis report by clearing that variable, and the outline is then
-fixed at RTL freeze.
 
 The south row sets the smallest outline. It needs 1,717.76 um of core width
 with its halo, so the core must be at least 1.967 mm2 and the cells at least
-174,000 um2 at 53%. The generator checks this before it writes anything.
+174,000 um2 at 53%. The generator checks that the macros fit the fixed
+core before it writes anything.
 
 Macros
 ------
@@ -134,8 +135,17 @@ the 38.8 um next to the signal pins. VDD straps lie 5 um above every 30 um
 step from the macro edge and VSS straps 20 um above it, so at least one VDD
 strap crosses ``VDD!`` and one crosses ``VDDARRAY!`` in both orientations.
 
-The static drop is small at this density. We assume 100 mW for the block
-(83 mA at 1.2 V, or 31 mA/mm2) and chip TopMetal2 straps every 200 um.
+The chip grid feeds the block only where its TopMetal2 straps cross our
+TopMetal1 straps. We assume one chip strap of each net every 200 um, running
+west to east, VDD at y = 100, 300, ... 1300 um and VSS at y = 200, 400, ...
+1400 um from the die's south edge. Our TopMetal1 straps run south to north,
+VSS at x = 23.68 + 75.6 k um and VDD at x = 61.48 + 75.6 k um. That gives
+196 VDD and 203 VSS feed points, which ``scripts/power_sources.py`` writes
+into the ``[power]`` table of ``signoff/maumee_brx.toml`` for the IR drop
+analysis. The integrator must place the chip straps at these positions or
+closer.
+
+A first estimate, at 100 mW for the block (83 mA at 1.2 V, or 31 mA/mm2):
 
 - A TopMetal1 strap (0.021 ohm/sq, 2.2 um wide) collects a 75.6 um wide
   strip and is fed every 200 um. Its drop is J x 75.6 x (0.021 / 2.2) x

@@ -68,13 +68,6 @@ def check_outline(block, record, dbu):
     sized = (record["cell_area_um2"] + record["macro_area_um2"]) / (width * height)
     if abs(sized - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail("starting utilization %.1f%%, target %.0f%%" % (100 * sized, 100 * UTILIZATION))
-    synthesized = record["synthesized_cell_area_um2"]
-    if synthesized > 1.05 * record["cell_area_um2"]:
-        fail("outline sized for %.0f um2 of cells, synthesis gives %.0f um2"
-             % (record["cell_area_um2"], synthesized))
-    elif synthesized < 0.95 * record["cell_area_um2"]:
-        note("outline sized for %.0f um2 of cells, synthesis gives %.0f um2"
-             % (record["cell_area_um2"], synthesized))
 
     cell_area = 0
     for inst in block.getInsts():
