@@ -165,18 +165,22 @@ eco:
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, a timing model per corner, the scan netlist, SPEF and
-# the constraints of both modes, from the routed database.
+# GDS, abstract LEF, scan netlist and the constraints of both modes from the
+# routed database, then a timing model and SPEF for each corner, each corner
+# in a session of its own.
 VIEWS = build/views
-VIEWS_RUN = VIEWS_ODB=$(FINAL_ODB) VIEWS_OUT=$(VIEWS) VIEWS_SPEF=$(RESULTS)/6_final.spef \
-  VIEWS_SDC=flow/constraints/maumee_brx.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-  openroad -exit -no_splash flow/scripts/views.tcl
+VIEWS_LOGS = $(BUILD)/logs/views
+VIEWS_SDC = flow/constraints/handoff
+VIEWS_RUN = VIEWS_ODB=$(FINAL_ODB) VIEWS_OUT=$(VIEWS) VIEWS_SDC=$(VIEWS_SDC)/maumee_brx_func.sdc \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_splash -threads 4
 
 .PHONY: views
 views:
-	mkdir -p $(VIEWS)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(VIEWS_LOGS)
 	cp $(FINAL_GDS) $(VIEWS)/maumee_brx.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/maumee_brx.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/maumee_brx.spef
-	cp flow/constraints/maumee_brx_func.sdc flow/constraints/maumee_brx_shift.sdc flow/constraints/maumee_brx.sdc $(VIEWS)/
-	for corner in slow typ fast; do VIEWS_CORNER=$$corner $(VIEWS_RUN) || exit 1; done
+	cp $(VIEWS_SDC)/maumee_brx_func.sdc $(VIEWS_SDC)/maumee_brx_shift.sdc $(VIEWS)/
+	for corner in slow typ fast; do \
+	  VIEWS_CORNER=$$corner $(VIEWS_RUN) -log $(VIEWS_LOGS)/$$corner.log flow/scripts/views.tcl || exit 1; \
+	done

@@ -1,4 +1,3 @@
-# Hand-off views of the routed block: abstract LEF, or a timing model for one corner.
 set odb $::env(VIEWS_ODB)
 set out $::env(VIEWS_OUT)
 set corner $::env(VIEWS_CORNER)
@@ -28,12 +27,52 @@ if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/maumee_brx.lef
 }
 
+# PARASITICS
+# The platform's extraction rules are nominal only. The slow and fast SPEF
+# scale every capacitance by 1.12 and 0.88, as sign-off does for its max and
+# min RC corners, and keep the nominal resistance.
+array set cap_scale {
+  slow 1.12
+  typ  1.0
+  fast 0.88
+}
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+adjust_rc -cc_factor $cap_scale($corner) -gndc_factor $cap_scale($corner)
+write_spef $out/maumee_brx_$corner.spef
+read_spef $out/maumee_brx_$corner.spef
+
 # TIMING MODEL
 # One corner per session, because with several loaded the fast model takes
-# the slow clock-to-output delays.
-source $platform/setRC.tcl
-read_spef $::env(VIEWS_SPEF)
-set ::clock_tree_built 1
-set brx_scan_case 0
+# the slow clock-to-output delays. The constraints set no driving cell, which
+# the model would otherwise count into every arc through the clock port.
 read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
 write_timing_model -library_name maumee_brx_$corner $out/maumee_brx_$corner.lib
+
+# The model writes the supplies as plain input pins and leaves out the
+# semicolon after the cell's area. Rewrite both, so that the supplies read as
+# power pins and strict Liberty readers accept the file.
+array set supply_voltage {
+  slow 1.08
+  typ  1.20
+  fast 1.32
+}
+set lib_file $out/maumee_brx_$corner.lib
+set channel [open $lib_file]
+set text [read $channel]
+close $channel
+set edits [regsub {nom_voltage[^;]*;} $text "&\n  voltage_map (VDD, $supply_voltage($corner));\n  voltage_map (VSS, 0.0);" text]
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+  set pin_group [format {pin\("%s"\) \{[^\}]*\}} $supply]
+  set pg_group [format "pg_pin(\"%s\") {\n      pg_type : %s;\n      voltage_name : \"%s\";\n    }" $supply $type $supply]
+  incr edits [regsub $pin_group $text $pg_group text]
+}
+incr edits [regsub {(\marea : [0-9.]+) *\n} $text "\\1;\n" text]
+if {$edits != 4} {
+  error "$lib_file: $edits of 4 rewrites applied"
+}
+set channel [open $lib_file w]
+puts -nonewline $channel $text
+close $channel
