@@ -167,14 +167,16 @@ eco:
 # HAND-OFF VIEWS
 # GDS, abstract LEF, scan netlist and the constraints of both modes from the
 # routed database, then a timing model and SPEF for each corner, each corner
-# in a session of its own.
+# in a session of its own. check_views.py holds the LEF, the models and the
+# netlist to the top's ports and die.
 VIEWS = build/views
 VIEWS_LOGS = $(BUILD)/logs/views
 VIEWS_SDC = flow/constraints/handoff
 VIEWS_RUN = VIEWS_ODB=$(FINAL_ODB) VIEWS_OUT=$(VIEWS) VIEWS_SDC=$(VIEWS_SDC)/maumee_brx_func.sdc \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_splash -threads 4
+VIEWS_CHECK = openroad -python -exit -no_splash scripts/check_views.py --odb $(FINAL_ODB) --views $(VIEWS)
 
-.PHONY: views
+.PHONY: views views-check views-bad
 views:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(VIEWS_LOGS)
@@ -184,3 +186,13 @@ views:
 	for corner in slow typ fast; do \
 	  VIEWS_CORNER=$$corner $(VIEWS_RUN) -log $(VIEWS_LOGS)/$$corner.log flow/scripts/views.tcl || exit 1; \
 	done
+	$(VIEWS_CHECK)
+
+views-check:
+	$(VIEWS_CHECK)
+
+# The same check on views damaged in memory: the LEF's size, a TopMetal2
+# shape, a pin in each model and a bus in the netlist. It passes only if
+# every damaged view is rejected.
+views-bad:
+	$(VIEWS_CHECK) --damage --expect-fail
