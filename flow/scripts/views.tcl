@@ -51,9 +51,10 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name maumee_brx_$corner $out/maumee_brx_$corner.lib
 
-# The model writes the supplies as plain input pins and leaves out the
-# semicolon after the cell's area. Rewrite both, so that the supplies read as
-# power pins and strict Liberty readers accept the file.
+# The model writes the supplies as plain input pins, and gives the cell the
+# area of its instances without a semicolon. Rewrite both, so that the
+# supplies read as power pins, the area is the die's and strict Liberty
+# readers accept the file.
 array set supply_voltage {
   slow 1.08
   typ  1.20
@@ -69,7 +70,10 @@ foreach {supply type} {VDD primary_power VSS primary_ground} {
   set pg_group [format "pg_pin(\"%s\") {\n      pg_type : %s;\n      voltage_name : \"%s\";\n    }" $supply $type $supply]
   incr edits [regsub $pin_group $text $pg_group text]
 }
-incr edits [regsub {(\marea : [0-9.]+) *\n} $text "\\1;\n" text]
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+incr edits [regsub {\marea : [0-9.]+ *\n} $text "area : $die_area;\n" text]
 if {$edits != 4} {
   error "$lib_file: $edits of 4 rewrites applied"
 }
