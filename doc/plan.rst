@@ -21,6 +21,7 @@ reference model (``model/brx``) is bit-exact with the RTL.
    spec/det
    spec/control
    floorplan
+   integration
    design_review
    verification
    spec/model

@@ -1,0 +1,331 @@
+Integration
+===========
+
+maumee-brx is one flat hard macro of 2163.84 x 1451.52 um on IHP SG13G2. It
+takes samples from the down-converter on its west edge, sends reports to the
+link manager's report buffer on its east edge, and has its clocks, resets,
+register ring, scan and memory test ports on the south edge. The north edge
+has no pins. Signals use Metal1 to Metal5, the block's supply grid ends on
+TopMetal1 and TopMetal2 is left to the chip.
+
+The behaviour at the ports is specified in :doc:`interface`, and the
+floorplan and grid in :doc:`floorplan`. Figures marked F1 come from the F1
+layout (layout of commit 0b2440a, final stage), the last full rebuild. That
+layout is not signed off (see the Status section of the README), so the
+views will be made again from the signed-off run.
+
+Views
+-----
+
+``make views`` writes every view from the final database into
+``build/views``. Each corner's timing model and SPEF come from an OpenROAD
+session of their own. ``make views`` then checks that the LEF, the three
+models and the netlist carry exactly the top's ports, with the same
+directions and bus widths, that the LEF's size is the die and that the LEF
+has no TopMetal2 shape. ``make views-bad`` shows that this check rejects
+damaged views.
+
+==============================  ===============================================  ==================
+File                            Content                                          Corner and mode
+==============================  ===============================================  ==================
+``maumee_brx.gds``              full layout with the SRAMs, no density fill      all
+``maumee_brx.lef``              abstract: pins, supplies, obstructions           all
+``maumee_brx.v``                flat scan netlist after stitching, no supplies   all
+``maumee_brx_slow.lib``         timing model                                     slow, func
+``maumee_brx_typ.lib``          timing model                                     typ, func
+``maumee_brx_fast.lib``         timing model                                     fast, func
+``maumee_brx_slow.spef``        parasitics, capacitance x 1.12                   slow
+``maumee_brx_typ.spef``         parasitics, nominal                              typ
+``maumee_brx_fast.spef``        parasitics, capacitance x 0.88                   fast
+``maumee_brx_func.sdc``         constraints of functional operation              func
+``maumee_brx_shift.sdc``        constraints of scan shift                        shift
+==============================  ===============================================  ==================
+
+======  ====================================  ==============================  ==================
+Corner  Standard cells                        SRAMs                           Parasitics
+======  ====================================  ==============================  ==================
+slow    ``sg13g2_stdcell_slow_1p08V_125C``    ``*_slow_1p08V_125C``           nominal C x 1.12
+typ     ``sg13g2_stdcell_typ_1p20V_25C``      ``*_typ_1p20V_25C``             nominal
+fast    ``sg13g2_stdcell_fast_1p32V_m40C``    ``*_fast_1p32V_m55C``           nominal C x 0.88
+======  ====================================  ==============================  ==================
+
+Note that the kit's fast SRAM views are characterized at -55 C, while the
+fast standard cells are at -40 C.
+
+Parasitics
+~~~~~~~~~~
+
+The platform's extraction rules (``rcx_patterns.rules``, and an identical
+copy under another name) hold one nominal corner, and its ``setRC.tcl``
+gives one set of layer and via values, with no corners either. We therefore extract once with OpenRCX
+and those rules (via resistance from ``setRC.tcl``), as the flow does for its
+``6_final.spef``. The typical SPEF is that extraction, and on F1 it equals
+the flow's file apart from its date. The slow and fast SPEF scale every
+ground and coupling capacitance by 1.12 and 0.88, which are the max and min
+RC corners that sign-off uses with these rules. Resistance stays nominal in
+all three.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written with ``write_timing_model`` from the functional
+constraints, with the clocks propagated through the routed tree. They
+contain:
+
+- the clock tree insertion delay of ``clk`` and ``ring_clk`` (the
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs)
+- a setup and a hold arc from every clocked input to its clock, and a setup
+  arc only for each reset, which the constraints bound by one period without
+  hold
+- a clock-to-output table against load for every output
+- each pin's capacitance, the supplies as power pins and the die's area.
+
+They leave out the following, which the chip must add on its side:
+
+- on-chip variation. Sign-off applies 5% early and late derates, and the
+  models are written without them.
+- clock uncertainty (0.26 ns setup, 0.05 ns hold in the specification).
+- the chip's driver at each input. The constraints set no driving cell,
+  because the model would otherwise count the driver's delay into every arc
+  through the clock port. The tree is timed from an ideal edge at ``clk`` and
+  ``ring_clk``. With the ``sg13g2_buf_4`` that sign-off assumes, F1's
+  ``clk`` insertion is 0.17 to 0.19, 0.09 to 0.10 and 0.05 to 0.06 ns
+  longer at slow, typical and fast (driver included).
+- scan shift. ``scan_en`` and ``test_mode`` are held low, so the models have
+  no arc from either and no shift timing. Shift is covered by its SDC.
+
+The SRAMs are inside the block and timed by the kit's own views at each
+corner. Every port is registered, so no SRAM arc reaches a port.
+
+======  ==================  ==================  ============  ===============
+Corner  ``clk`` insertion   ``ring_clk``        ``clk`` pin   ``ring_clk`` pin
+        min / max (ns)      min / max (ns)      (fF)          (fF)
+======  ==================  ==================  ============  ===============
+slow    2.16 / 2.79         1.15 / 1.43         93.2          112.3
+typ     1.42 / 1.84         0.76 / 0.96         86.0          103.1
+fast    1.00 / 1.32         0.54 / 0.69         79.1          94.1
+======  ==================  ==================  ============  ===============
+
+Rising edges, F1 (layout of commit 0b2440a).
+
+Constraints
+~~~~~~~~~~~
+
+``flow/constraints/handoff/`` holds the two hand-off SDC files, written by
+hand, and ``make views`` copies them. They contain only standard SDC: the
+clocks, the case analysis of the mode, derates, loads, the port budgets as
+numbers, and the reset and crossing exceptions, each with its reason.
+
+The port delays count from the clock edge at the block's port registers,
+which is how sign-off measures them (from the mean arrival of the tree).
+The hand-off files therefore keep the clocks ideal, which stands for a chip
+tree balanced to the block's insertion delay. With propagated clocks, the
+insertion delay above must be added to the reference edge, or every
+output looks about one insertion delay late and every input hold about one
+insertion delay short. On F1 at the slow corner, with the slow SPEF, both
+files time clean with ideal clocks.
+
+=====  ==========  ==========
+Mode   Setup (ns)  Hold (ns)
+=====  ==========  ==========
+func   +0.64       +0.33
+shift  +20.1       +0.32
+=====  ==========  ==========
+
+Pins
+----
+
+Signal pins sit on the die edge. Bits of a bus are not in index order,
+because the pin placer spreads each group over its region, and the LEF gives
+the position of every bit. Positions are pin centres in die coordinates from
+the lower left corner, F1 (layout of commit 0b2440a).
+
+=====  =========  ===================================================  ========================  =================
+Edge   Layer      Ports                                                Span (um)                 Pin shape (um)
+=====  =========  ===================================================  ========================  =================
+west   Metal3     ``smp_i[11:0]``, ``smp_q[11:0]``, ``smp_valid``,     y = 223.02 to 264.18      0.72 x 0.20
+                  ``smp_slot``
+east   Metal3     ``rpt_data[31:0]``, ``rpt_valid``, ``rpt_last``,     y = 1094.10 to 1215.90    0.72 x 0.20
+                  ``rpt_ready``
+south  Metal2     group A (below)                                      x = 426.72 to 466.08      0.20 x 0.72
+south  Metal2     group B (below)                                      x = 883.68 to 923.04      0.20 x 0.72
+=====  =========  ===================================================  ========================  =================
+
+The south groups lie in the two 40 um channels of the south SRAM row.
+
+=====  ====================================================================  ================================
+Group  Ports                                                                 Channel
+=====  ====================================================================  ================================
+A      ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``bist_start``,       between ``u_pfb_dl`` and
+       ``bist_done``, ``bist_fail[7:0]``                                     ``u_fft_buf``
+B      ``ring_clk``, ``ring_rst_n``, ``ring_si``, ``ring_cap``,              between ``u_fft_buf`` and
+       ``ring_upd``, ``ring_so``, ``scan_in[7:0]``, ``scan_out[7:0]``        ``u_cor_st``
+=====  ====================================================================  ================================
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 straps, which run north to south
+over the whole core.
+
+=====  =====  =========  ============  ===============================  ==============
+Net    Count  Width      Pitch         Centres (x, um)                  Extent (y, um)
+=====  =====  =========  ============  ===============================  ==============
+VDD    28     2.2 um     75.6 um       61.48 + 75.6 k, k = 0 to 27      11.1 to 1440.4
+VSS    29     2.2 um     75.6 um       23.68 + 75.6 k, k = 0 to 28      11.1 to 1440.4
+=====  =====  =========  ============  ===============================  ==============
+
+The chip feeds the block where its TopMetal2 straps cross these straps. The
+chip's straps must run west to east over the block with one VDD and one VSS
+strap every 200 um, at these centres (y, from the die's lower edge):
+
+=====  ==========================================  =======================
+Net    Centres (y, um)                             Crossings with the block
+=====  ==========================================  =======================
+VDD    125.76 + 200 k, k = 0 to 6 (to 1325.76)     7 x 28 = 196
+VSS    225.76 + 200 k, k = 0 to 6 (to 1425.76)     7 x 29 = 203
+=====  ==========================================  =======================
+
+Each strap must lie within the straps' extent above, and the TopVia2 cuts
+at the crossings are the chip's. Where a chip strap is wider than 5 um, the
+kit's TM2.bR needs 5 um to any TopMetal2 line that runs beside it for over
+50 um.
+
+The static drop is judged with the grid fed at exactly these crossings. The
+specification's 3% per rail is the block's share, because the chip's own
+drop to the crossings adds to it.
+
+=================================================  =======  =====================================
+Figure                                             Limit    Result
+=================================================  =======  =====================================
+Static IR drop, VDD and VSS, fed at the crossings  3%       to be filled from the signed-off run
+=================================================  =======  =====================================
+
+Clocks and resets
+-----------------
+
+==============  ========  ==========  ============================================
+Clock           func      shift       Domain
+==============  ========  ==========  ============================================
+``clk``         8.695 ns  40 ns       everything but the register ring
+``ring_clk``    50 ns     40 ns       register ring, its held configuration
+==============  ========  ==========  ============================================
+
+The two clocks are asynchronous in both modes and may come from unrelated
+sources. Inside the block they meet only in toggle handshakes with held data
+and in two-flop synchronizers, so the chip needs no phase relation between
+them.
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Each must be held low for at
+least 200 ns.
+
+================  ============  ===========================================================
+Reset             Domain        Alone
+================  ============  ===========================================================
+``rst_n``         ``clk``       resets the whole compute side, status counters included.
+                                The ring keeps working and sends its configuration again
+                                when ``rst_n`` rises. No sample is taken until 1,024
+                                cycles after the rise.
+``ring_rst_n``    ``ring_clk``  resets the ring and both copies of the configuration. The
+                                compute side keeps running with the reset configuration,
+                                and no report, sample or count is lost.
+================  ============  ===========================================================
+
+Both together reset the whole block. The interface specification (Interface,
+section Resets) gives the full rules. With ``test_mode`` high the resets act
+directly from the ports.
+
+Port budgets
+------------
+
+Budgets count from the clock edge at the port registers (see Constraints).
+Each input's minimum delay is 0 ns. Sign-off drives every input with
+``sg13g2_buf_4`` and loads every output other than the reports with 10 fF.
+
+=====================  ==============================  ==========  ==========  ==========
+Interface              Ports                           Clock       Input (ns)  Output (ns)
+=====================  ==============================  ==========  ==========  ==========
+Samples in             ``smp_*``                       clk         3.5         -
+Reports out            ``rpt_*`` (50 fF load)          clk         4.3         4.3
+Register ring          ``ring_si``, ``ring_cap``,      ring_clk    22          22
+                       ``ring_upd``, ``ring_so``
+Memory test            ``bist_*``                      clk         4.3475      4.3475
+Scan, chains 0 to 6    ``scan_in``, ``scan_out``       clk         4.3475      4.3475
+Scan, chain 7          ``scan_in[7]``,                 ring_clk    25          25
+                       ``scan_out[7]``
+Shift, every port      all                             as above    10          10
+=====================  ==============================  ==========  ==========  ==========
+
+Each reset is bounded by one period of its own clock from the port to every
+register it reaches, and its hold side is not timed. In functional
+operation the memory test ports have half a ``clk`` period each way. The
+scan ports have half a period of their chain's clock, which is tighter than
+the 10 ns of shift, and ``scan_en`` and ``test_mode`` are held low.
+
+Scan
+----
+
+Scan is full, with eight chains stitched by location after placement.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes
+clocks. The scan netlist carries the stitching.
+
+=====  ======  ============
+Chain  Flops   Clock
+=====  ======  ============
+0      981     ``clk``
+1      981     ``clk``
+2      982     ``clk``
+3      981     ``clk``
+4      982     ``clk``
+5      981     ``clk``
+6      982     ``clk``
+7      513     ``ring_clk``
+=====  ======  ============
+
+F1 (layout of commit 0b2440a), 7,383 flops in all.
+
+Shift needs ``scan_en`` and ``test_mode`` high and both clocks at 40 ns.
+``test_mode`` also opens every clock gate and puts the resets under port
+control. A full load takes 982 shift cycles (39.3 us). Capture
+(``test_mode`` high, ``scan_en`` low) is not a timed mode of the hand-off.
+
+Memory test
+-----------
+
+A rising ``bist_start`` sampled on ``clk`` starts a March C- test of all
+eight SRAMs through their own BIST ports. Sample input stops, a report
+already on the port is completed, and the test ends within 40,000 cycles.
+``bist_done`` then rises with one ``bist_fail`` bit per SRAM, and both hold
+until the next test or ``rst_n``. The compute side restarts as after
+``rst_n`` and takes no sample for 1,024 cycles after ``bist_done`` rises. The
+ring's ``bist_inject`` field makes the test fail on purpose. The interface
+specification (Interface, section Memory test) gives the rules and the
+numbering of ``bist_fail``.
+
+Keep-outs
+---------
+
+- The LEF obstructs Metal1 to TopMetal1 over the block. Only TopMetal2 is
+  free there, and it is kept for the chip's grid.
+- The block's cells and SRAMs stay 10.08 um inside the west and east edges
+  and 11.34 um inside the south and north edges, so chip cells may be placed
+  against the block.
+- Pins are reached from outside the die edge on their own layer. Routing
+  room in front of the two south channels must be kept clear for the 36
+  south pins.
+- The GDS has no density fill, so the chip's fill must cover the block's
+  area too.
+
+Open items
+----------
+
+=====================================================  ============================================
+Item                                                   Status
+=====================================================  ============================================
+Views from the signed-off layout                       the views above come from F1, which misses
+                                                       hold by 63 ps and has 260 NW.b1 markers
+                                                       (README, section Status)
+Static IR drop at the 200 um crossings                 to be filled from the signed-off run
+Further items                                          to be filled from the signed-off run
+=====================================================  ============================================

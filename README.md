@@ -17,6 +17,7 @@ the review table in [doc/design_review.rst](doc/design_review.rst) and the
 test plan in [doc/verification.rst](doc/verification.rst). The bit-exact
 reference model is `model/brx`, and `model/gen_cases.py` writes the test
 cases in `tests/cases`.
+The hand-off views and the chip integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
