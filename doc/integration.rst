@@ -30,7 +30,7 @@ File                            Content                                         
 ==============================  ===============================================  ==================
 ``maumee_brx.gds``              full layout with the SRAMs, no density fill      all
 ``maumee_brx.lef``              abstract: pins, supplies, obstructions           all
-``maumee_brx.v``                flat scan netlist after stitching, no supplies   all
+``maumee_brx.v``                flat scan netlist, no supplies                   all
 ``maumee_brx_slow.lib``         timing model                                     slow, func
 ``maumee_brx_typ.lib``          timing model                                     typ, func
 ``maumee_brx_fast.lib``         timing model                                     fast, func
@@ -49,8 +49,10 @@ typ     ``sg13g2_stdcell_typ_1p20V_25C``      ``*_typ_1p20V_25C``             no
 fast    ``sg13g2_stdcell_fast_1p32V_m40C``    ``*_fast_1p32V_m55C``           nominal C x 0.88
 ======  ====================================  ==============================  ==================
 
-Note that the kit's fast SRAM views are characterized at -55 C, while the
-fast standard cells are at -40 C.
+The netlist is the flow's final one, which leaves out the physical-only
+cells (fill, decap and antenna diodes). Note that the kit's fast SRAM
+views are characterized at -55 C, while the fast standard cells are at
+-40 C.
 
 Parasitics
 ~~~~~~~~~~
