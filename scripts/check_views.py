@@ -83,7 +83,7 @@ def check_lef(text, block, signals, supplies):
 
     layers = re.findall(r"^\s*LAYER\s+TopMetal2\s*;", body, re.M)
     if layers:
-        fail("lef-topmetal2", "%d shapes on TopMetal2" % len(layers))
+        fail("lef-topmetal2", "TopMetal2 shapes: %d" % len(layers))
 
     bits = []
     lef_supplies = set()
