@@ -184,8 +184,8 @@ strap every 200 um, at these centres (y, from the die's lower edge):
 =====  ==========================================  =======================
 Net    Centres (y, um)                             Crossings with the block
 =====  ==========================================  =======================
-VDD    125.76 + 200 k, k = 0 to 6 (to 1325.76)     7 x 28 = 196
-VSS    225.76 + 200 k, k = 0 to 6 (to 1425.76)     7 x 29 = 203
+VDD    100 + 200 k, k = 0 to 6 (to 1300)           7 x 28 = 196
+VSS    200 + 200 k, k = 0 to 6 (to 1400)           7 x 29 = 203
 =====  ==========================================  =======================
 
 Each strap must lie within the straps' extent above, and the TopVia2 cuts
@@ -193,7 +193,8 @@ at the crossings are the chip's. Where a chip strap is wider than 5 um, the
 kit's TM2.bR needs 5 um to any TopMetal2 line that runs beside it for over
 50 um.
 
-The static drop is judged with the grid fed at exactly these crossings. The
+The static drop is judged with the grid fed at exactly these crossings
+(``scripts/power_sources.py`` writes them into the sign-off configuration). The
 specification's 3% per rail is the block's share, because the chip's own
 drop to the crossings adds to it.
 
