@@ -10,9 +10,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
   FLOORPLAN_DIR=$(CURDIR)/$(FLOORPLAN_OUT)
 
-# Cell area that sizes the outline, in place of the synthesized one.
-CELL_AREA_UM2 ?=
-
 PLACED ?= $(RESULTS)/3_place.odb
 
 .PHONY: ci test model-test cases-check bench signoff-function synth outline floorplan place cts route final \
@@ -40,8 +37,7 @@ synth:
 	$(ORFS) synth
 
 outline: synth
-	python3 flow/floorplan.py --stat $(REPORTS)/synth_stat.txt --out $(FLOORPLAN_OUT) \
-	  $(if $(CELL_AREA_UM2),--cell-area $(CELL_AREA_UM2))
+	python3 flow/floorplan.py --stat $(REPORTS)/synth_stat.txt --out $(FLOORPLAN_OUT)
 
 floorplan: outline
 	$(ORFS) floorplan
@@ -51,23 +47,28 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT=$(REPORTS)/clocks_cts.txt
 
 route: cts
 	$(ORFS) route
+	$(MAKE) --no-print-directory repair-routed
 
 final: route
 	$(ORFS) finish
 
 # FULL SIGN-OFF
-# Rebuilds from synthesis to GDS, then runs the sign-off tool and every own
-# check even when an earlier one fails, and fails if any of them did.
-OWN_CHECKS = check-floorplan check-top-metal check-top-metal-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
+# Rebuilds from synthesis to GDS, then runs the sign-off tool, every own
+# check and the hand-off views even when an earlier one fails, and fails if
+# any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+OWN_CHECKS = check-floorplan check-top-metal check-top-metal-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
+  clock-report-final views views-bad
+SIGNOFF_ARGS ?=
 
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) build/views build/signoff-full
 	$(MAKE) --no-print-directory final
 	status=0; \
-	signoff run signoff/maumee_brx.toml --out build/signoff-full || status=1; \
+	signoff run signoff/maumee_brx.toml $(SIGNOFF_ARGS) --out build/signoff-full || status=1; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
@@ -123,6 +124,48 @@ cells:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# CLOCK REPORT
+# Arrival, spread and clock-pin slew of registers and SRAMs at each corner,
+# estimated on the tree's database or extracted on the final one.
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+CLOCK_REPORT ?= $(REPORTS)/clocks.txt
+
+.PHONY: clock-report clock-report-final repair-routed
+clock-report-final:
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef \
+	  CLOCK_REPORT=$(REPORTS)/clocks_final.txt
+
+clock-report:
+	rm -f $(CLOCK_REPORT)
+	for corner in slow typ fast; do \
+	  REPORT_CORNER=$$corner REPORT_ODB=$(CLOCK_ODB) REPORT_SPEF=$(CLOCK_SPEF) \
+	  REPORT_SDC=flow/constraints/maumee_brx.sdc LAYER_RC=flow/scripts/layer_rc.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/report_clocks.tcl > $(CLOCK_REPORT).$$corner.log \
+	  || exit 1; grep '^CLOCKS' $(CLOCK_REPORT).$$corner.log >> $(CLOCK_REPORT) || exit 1; \
+	done
+	cat $(CLOCK_REPORT)
+
+# REPAIR ON THE ROUTED DATABASE
+# Extracts the routed design and, only where setup, hold, slew, capacitance
+# or fanout fail, repairs those paths and nets, reroutes them and writes
+# 5_route.odb again. The repair finds its targets from the timer.
+REPAIR_RUN = RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+  FLOW_DIR=$(CURDIR)/flow BRX_SDC=$(CURDIR)/flow/constraints/maumee_brx.sdc \
+  SLEW_MARGIN=20 CAP_MARGIN=20 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/repair_routed.tcl
+
+repair-routed:
+	REPAIR_STEP=extract $(REPAIR_RUN) > $(REPORTS)/repair_extract.log 2>&1 || { tail -20 $(REPORTS)/repair_extract.log; exit 1; }
+	grep '^REPAIR' $(REPORTS)/repair_extract.log
+	if grep -qx repair $(REPORTS)/repair_routed.txt; then \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_repair.odb && \
+	  REPAIR_STEP=repair $(REPAIR_RUN) > $(REPORTS)/repair_routed.log 2>&1 || { tail -20 $(REPORTS)/repair_routed.log; exit 1; }; \
+	  grep '^REPAIR' $(REPORTS)/repair_routed.log; \
+	fi
 
 # OWN CHECKS
 # The scan simulation takes the final database once it exists.

@@ -38,10 +38,11 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_keep_macros.tcl
 
 # FLOORPLAN
--include $(FLOORPLAN_DIR)/outline.mk
+include $(FLOW_DIR)/outline.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
-export MACRO_PLACE_HALO = 20 20
+export BRX_MACRO_HALO = 20
+export MACRO_PLACE_HALO = $(BRX_MACRO_HALO) $(BRX_MACRO_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/cut_rows.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
@@ -51,6 +52,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/macro_pins.tcl
 
 # CLOCK TREE
 # The kit limits every output to a fanout of 8, clock nets too. Leaves are
@@ -59,11 +61,17 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export BRX_SDC = $(FLOW_DIR)/constraints/maumee_brx.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export BRX_SRAM_CLOCK_ADVANCE = 1.0
+export BRX_CLOCK_SINK_REACH = 150
 
 # TIMING REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
 export HOLD_SLACK_MARGIN = 0.2
+# Extracted wires read up to 20% over the estimate on long nets.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

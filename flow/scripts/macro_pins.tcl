@@ -1,0 +1,103 @@
+set block [ord::get_db_block]
+# ORFS sources this inside a procedure, so the values the procedures below
+# share are global.
+set ::dbu [$block getDbUnitsPerMicron]
+set ::row_height [expr {round(3.78 * $::dbu)}]
+set ::halo [expr {round($::env(BRX_MACRO_HALO) * $::dbu)}]
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+# Distance from the macro edge to the first row outside its halo, on the
+# side that carries its signal pins.
+proc outside_halo {box y} {
+  if {$y < ([$box yMin] + [$box yMax]) / 2} {
+    return [expr {[$box yMin] - $::halo - $::row_height}]
+  }
+  return [expr {[$box yMax] + $::halo}]
+}
+
+# SRAM READ REGISTERS
+# Each DOUT pin drives one register, which is moved under the pin just outside
+# the halo, because global placement pulls it towards its fanout and the macro
+# output is only characterised up to 64 fF.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && [$other isInputSignal]} {
+        lappend loads $other
+      }
+    }
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] > 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+      utl::warn FLW 201 "[$inst getName]/[[$iterm getMTerm] getName] does not drive a single register"
+      continue
+    }
+    set flop [[lindex $loads 0] getInst]
+    lassign [$iterm getAvgXY] found x y
+    set width [[$flop getMaster] getWidth]
+    $flop setLocation [expr {$x - $width / 2}] [outside_halo $box $y]
+    $flop setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "Moved $moved SRAM read registers to their DOUT pins"
+
+# SHARED MACRO INPUTS
+# A net that reaches several pins of one macro (a common bit mask, the BIST
+# data pattern) gets its own buffer at that macro for every eight pins, so
+# that no driver feeds a long comb of macro pins.
+set added 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pins_by_net [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict lappend pins_by_net [$net getName] $iterm
+  }
+  dict for {net_name iterms} $pins_by_net {
+    if {[llength $iterms] < 2} continue
+    set driver ""
+    foreach other [[[lindex $iterms 0] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || [string match sg13g2_tie* [$driver getName]]} continue
+
+    set placed {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend placed [list $x $y $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    for {set first 0} {$first < [llength $placed]} {incr first 8} {
+      set group [lrange $placed $first [expr {$first + 7}]]
+      set load_pins {}
+      set sum_x 0
+      foreach entry $group {
+        lassign $entry x y iterm
+        lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        incr sum_x $x
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [outside_halo $box [lindex $group 0 1]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name macro_input_buf -net_name macro_input_net
+      incr added
+    }
+  }
+}
+puts "Added $added buffers at shared macro inputs"

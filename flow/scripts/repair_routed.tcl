@@ -1,0 +1,120 @@
+set step $::env(REPAIR_STEP)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set platform $::env(PLATFORM_DIR)
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# LIBRARIES
+define_corners slow fast
+foreach {corner cells macros} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+  foreach lib [glob $sram_lib/*_$macros.lib] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(BRX_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/scripts/layer_rc.tcl
+
+# EXTRACTION
+# Extraction drops the router's patches from the database in memory, so the
+# first session only writes the parasitics and the list of violations, and
+# the repair reads the routed database afresh.
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/5_route.spef
+  read_spef $results/5_route.spef
+
+  # Fanout is left to repair_design, because counting its violations
+  # crashes this OpenROAD build.
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+  set verdict [expr {$setup < 0 || $hold < 0 || $violations > 0 ? "repair" : "clean"}]
+  puts [format "REPAIR setup %.3f ns hold %.3f ns slew and capacitance %d: %s" $setup $hold $violations $verdict]
+  set handle [open $reports/repair_routed.txt w]
+  puts $handle $verdict
+  close $handle
+  exit
+}
+
+# REPAIR
+read_spef $results/5_route.spef
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+source $::env(FLOW_DIR)/scripts/fastroute.tcl
+source $::env(FLOW_DIR)/scripts/global_route_layers.tcl
+global_route -start_incremental
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# LEGALIZE
+# Cells that the repair neither added nor resized stay where they are.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {![[$inst getMaster] isFiller]} {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "REPAIR [llength $changed] cells added or resized"
+
+# ROUTE THE CHANGED NETS
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $nets $net] >= 0} continue
+    lappend nets $net
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "REPAIR rerouting [llength $nets] nets"
+global_route -end_incremental
+detailed_route -output_drc $reports/repair_route_drc.rpt -verbose 1
+
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $reports/repair_route_drc.rpt -verbose 1
+  incr rounds
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $results/5_route.odb
