@@ -44,6 +44,10 @@ floorplan: outline
 
 place: floorplan
 	$(ORFS) place
+	REPORT_ODB=$(PLACED) REPORT_SDC=$(RESULTS)/3_place.sdc LAYER_RC=flow/scripts/layer_rc.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -exit -no_splash flow/scripts/report_macro_pins.tcl > $(REPORTS)/macro_pins.log
+	grep '^MACRO PINS' $(REPORTS)/macro_pins.log
 
 cts: place
 	$(ORFS) cts
@@ -155,7 +159,7 @@ clock-report:
 REPAIR_RUN = RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
   FLOW_DIR=$(CURDIR)/flow BRX_SDC=$(CURDIR)/flow/constraints/maumee_brx.sdc \
-  SLEW_MARGIN=20 CAP_MARGIN=20 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
   openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/repair_routed.tcl
 
 repair-routed:

@@ -185,6 +185,56 @@ It traces each flop's clock pin back through buffers and clock gates to
 
 The final global placement then sees the chains.
 
+Macro pins
+----------
+
+``flow/scripts/macro_pins.tcl`` runs after global placement, before the
+first repair. It finds the register that each SRAM ``DOUT`` pin drives and
+moves it under that pin, just outside the halo, because the kit's SRAM
+outputs are characterised only up to 64 fF and the read path has under
+2 ns to spare. A net that reaches several pins of one SRAM (a common bit
+mask, the BIST data pattern) gets a ``sg13g2_buf_4`` at that SRAM for every
+eight of its pins. ``make place`` then reports the worst ``DOUT`` load and
+the worst slew at the SRAM inputs.
+
+Clock tree
+----------
+
+The tree builder clusters the leaves by eight and puts a buffer every
+100 um on the trunk, because the kit's fanout limit of 8 holds on clock
+nets too. Two scripts around it change what it builds:
+
+- ``flow/scripts/pre_cts.tcl`` takes the SRAM clock pins off the clock.
+  ``flow/scripts/post_cts.tcl`` hangs each SRAM on a ``sg13g2_buf_16`` at
+  its clock pins, fed from the nearest trunk buffer whose output arrives at
+  least ``BRX_SRAM_CLOCK_ADVANCE`` (1.0 ns) plus one buffer delay ahead of
+  the mean register arrival at the slow corner. The SRAM inputs need up to
+  1.05 ns of hold at slow and have about 5 ns of setup slack, while the read
+  paths bind. Clocking the SRAMs early moves that time to the read paths and
+  removes the SRAM hold fixes.
+- The builder hangs some registers of sparse gated branches (``clk_bist``,
+  ``clk_det``) on a leaf several hundred microns away, which gave up to
+  307 ps of clock-pin slew at typical in F1. ``post_cts.tcl`` groups every
+  register further than ``BRX_CLOCK_SINK_REACH`` (150 um) from its clock
+  driver by eights within 80 um and gives each group a ``sg13g2_buf_16``.
+
+Timing is then repaired once with the tree built. Hold repair works to a
+margin of 0.05 ns, and ``repair_design`` runs again after it so that no
+delay cell is left over its capacitance limit. ``make cts`` writes
+``clocks_cts.txt`` (arrival, spread and clock-pin slew of registers and
+SRAMs at each corner, from ``flow/scripts/report_clocks.tcl``).
+
+Repair on the routed design
+---------------------------
+
+``make route`` ends with ``flow/scripts/repair_routed.tcl``. A first session
+extracts the routed design and reads setup, hold, slew and capacitance from
+the timer. Only if one of them fails, a second session reads the routed
+database afresh (extraction drops the router's patches in memory), repairs
+with the extracted parasitics, moves only the cells it added or resized,
+reroutes their nets and writes ``5_route.odb`` again. It therefore runs in
+``make final`` and in ``make signoff``, and finds its targets without names.
+
 Flow and checks
 ---------------
 

@@ -68,7 +68,9 @@ export BRX_CLOCK_SINK_REACH = 150
 
 # TIMING REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
-export HOLD_SLACK_MARGIN = 0.2
+# Most hold fixes are on scan hops between neighbouring flops. The routed
+# repair stage catches what the estimates miss, so the margin stays small.
+export HOLD_SLACK_MARGIN = 0.05
 # Extracted wires read up to 20% over the estimate on long nets.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20

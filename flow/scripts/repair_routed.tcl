@@ -60,10 +60,13 @@ source $::env(FLOW_DIR)/scripts/fastroute.tcl
 source $::env(FLOW_DIR)/scripts/global_route_layers.tcl
 global_route -start_incremental
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# The parasitics are extracted here, so the margins are small. Buffers that
+# the placement margins would add to nets within their limits only slow
+# paths down.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin 5 -cap_margin 5
 
 # LEGALIZE
 # Cells that the repair neither added nor resized stay where they are.
