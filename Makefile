@@ -194,23 +194,6 @@ reset-sim:
 reset-sim-bad:
 	bash scripts/reset_sim.sh --break
 
-# ECO ON THE ROUTED DESIGN
-# Reads the base 6_final views and writes the eco variant, whose 6_final
-# report, netlist and GDS come from the flow's own final steps.
-ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/maumee_brx/eco
-ECO_REPORTS = $(BUILD)/reports/ihp-sg13g2/maumee_brx/eco
-
-.PHONY: eco
-eco:
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/logs/ihp-sg13g2/maumee_brx/eco
-	ECO_IN=$(RESULTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLOW_DIR=$(CURDIR)/flow \
-	  openroad -exit -no_splash -threads $(NUM_CORES) -log $(BUILD)/logs/ihp-sg13g2/maumee_brx/eco/eco.log \
-	  flow/scripts/eco.tcl
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-
 # HAND-OFF VIEWS
 # GDS, abstract LEF, scan netlist and the constraints of both modes from the
 # routed database, then a timing model and SPEF for each corner, each corner
