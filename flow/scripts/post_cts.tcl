@@ -28,8 +28,9 @@ proc driver_of {net} {
 # mean register arrival. Their input hold (up to 1.05 ns at slow) then needs
 # no delay cells, and the read paths, which bind, gain the same time from
 # the 5 ns of setup slack at the SRAM inputs. Each SRAM gets a buffer at its
-# clock pins, fed from the tree buffer nearest to it whose output arrives
-# early enough.
+# clock pins, fed through a second buffer at the tree buffer nearest to it
+# whose output arrives early enough. The second buffer keeps the long wire
+# off the tree net, which otherwise slows the other branches of that net.
 set register_arrivals {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
@@ -38,7 +39,7 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   }
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set target [expr {$mean_arrival - $::env(BRX_SRAM_CLOCK_ADVANCE) - 0.15}]
+set target [expr {$mean_arrival - $::env(BRX_SRAM_CLOCK_ADVANCE) - 0.3}]
 puts [format "SRAM clocks: register mean arrival %.3f ns, tree taps at %.3f ns or earlier" $mean_arrival $target]
 
 set taps {}
@@ -89,7 +90,7 @@ dict for {name pins} $by_instance {
   foreach pin $pins {
     [$inst findITerm $pin] connect $net
   }
-  lappend hookups [list $name $pins $x $y]
+  lappend hookups [list $name $pins $x $y $tap_x $tap_y]
   puts [format "SRAM clocks: %s on %s (%.3f ns, %.0f um away)" $name [$net getName] $arrival [microns $best_distance]]
 }
 
@@ -97,8 +98,9 @@ dict for {name pins} $by_instance {
 estimate_parasitics -placement
 set halo [expr {round(($::env(BRX_MACRO_HALO) + 2.0) * $dbu)}]
 foreach hookup $hookups {
-  lassign $hookup name pins x y
-  set box [[$block findInst $name] getBBox]
+  lassign $hookup name pins x y tap_x tap_y
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
   set load_pins {}
   foreach pin $pins {
     lappend load_pins [get_pins $name/$pin]
@@ -107,6 +109,10 @@ foreach hookup $hookups {
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $load_pins \
     -location [list [microns $x] [microns $buffer_y]] \
     -buffer_name sram_clock_buf -net_name sram_clock
+  set local [[driver_of [[$inst findITerm [lindex $pins 0]] getNet]] getInst]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$local getName]/A] \
+    -location [list [microns $tap_x] [microns $tap_y]] \
+    -buffer_name sram_clock_tap -net_name sram_clock_trunk
 }
 
 # DISTANT CLOCK SINKS
@@ -162,6 +168,7 @@ dict for {net_name sinks} $far_by_net {
   }
 }
 puts "Distant clock sinks: $added buffers on [dict size $far_by_net] nets"
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -25,11 +25,18 @@ source $::env(FLOW_DIR)/scripts/layer_rc.tcl
 # Extraction drops the router's patches from the database in memory, so the
 # first session only writes the parasitics and the list of violations, and
 # the repair reads the routed database afresh.
+# The kit's extraction rules are nominal. As in sign-off, the slow corner
+# takes every capacitance times 1.12 and the fast corner times 0.88.
 if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $results/5_route.spef
-  read_spef $results/5_route.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $results/5_route_slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef $results/5_route_fast.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_route_$corner.spef
+  }
 
   # Fanout is left to repair_design, because counting its violations
   # crashes this OpenROAD build.
@@ -48,7 +55,9 @@ if {$step eq "extract"} {
 }
 
 # REPAIR
-read_spef $results/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_route_$corner.spef
+}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
