@@ -64,9 +64,8 @@
   "plusargs": [
    "+test=workload",
    "+test=stall",
-   "+test=ring",
    "+test=resets",
-   "+test=bist"
+   "+test=traffic"
   ]
  },
  "spec": "doc/plan.rst",

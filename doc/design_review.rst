@@ -33,8 +33,8 @@ DR7       medium    A reset of one domain alone leaves the two  Both copies agre
                     configuration copies different.             resends its held configuration, the ring reset
                                                                 clears the compute copy through its own
                                                                 synchronizer.
-DR8       medium    SRAM state read before written; BIST entry  Sweep after every reset and after BIST; BIST     ``bist``, gate-level simulation from
-                    with a functional port active.              enters with every functional enable low.         random memory contents
+DR8       medium    SRAM state read before written; BIST entry  Sweep after every reset and after BIST; BIST     ``resets``, ``traffic``, gate-level
+                    with a functional port active.              enters with every functional enable low.         simulation from random memory contents
 DR9       low       The plan misstated the cell ceiling.        No change to the limit; NSTATES is set from the  first synthesis, README
                                                                 first synthesis.
 DR10      medium    The 4-bit sample's scale was open.          A full-deviation bit reads near plus or minus 6, ``tests/unit/det``, model tests
@@ -46,7 +46,7 @@ R2-1      high      A 64-entry queue filled at sync time drops  Descriptors ente
 R2-2      high      The previous burst's tail contains the      The search accepts a sync that ends between      ``noise``, model tests
                     sync sequence and ends at bit 10 of the     bits 36 and 64 of the slot only.
                     next slot.
-R2-3      high      Descriptors queued before a memory test     After the test the pipeline restarts as after    ``bist``
+R2-3      high      Descriptors queued before a memory test     After the test the pipeline restarts as after    ``traffic``
                     produce false reports after it.             ``rst_n``. A report already on the port is
                                                                 completed first.
 R2-4      high      Windows that close together expose a        The workload has a slot whose 64 windows close   ``workload``

@@ -21,7 +21,12 @@ lasts the minimum length of 200 ns unless a step needs it longer.
 
 Sample k of a case is offered at cycle S + floor(k x 575 / 8), where S is
 1,100 cycles after ``rst_n`` rises, or after ``bist_done`` rises when
-traffic restarts after a memory test. Two runs change this:
+traffic restarts after a memory test. This is the nominal 1.6 MS/s. Only the
+``workload`` run needs the nominal rate for its figures, so the other runs
+offer one sample every 64 cycles, the closest spacing that the interface
+accepts. The design processes samples by count, so the reports are the same
+at both rates, and the plan's release margin is stated at 64 cycles. This
+cuts those runs by 11%. Two runs add to this:
 
 - The ``stall`` run offers 16,000 zero samples without a slot marker, one
   every 64 cycles from S on, and the case follows them. That is 500 frames,
@@ -31,11 +36,13 @@ traffic restarts after a memory test. Two runs change this:
   lead-in of 8,000 samples moves slot A's bursts too little, and one of
   4,000 samples changes some frequency offsets and sync qualities by one,
   because it is an odd number of frames.
-- The ``ring`` run offers the samples of every odd block of 384 (samples 384
-  to 767, 1,152 to 1,535 and so on) 7 cycles late. The spacing then stays
-  between 64 and 79 cycles. An instant's sample and the sample that
-  releases it are 384 apart, so they always lie in neighbouring blocks, and
-  each latency reading is the nominal one plus or minus 7 cycles.
+- The ``traffic`` run delays each odd block of 384 samples (samples 384 to
+  767, 1,152 to 1,535 and so on) by 7 more cycles than the block before it,
+  so the spacing is 71 cycles where an odd block begins and 64 elsewhere. An
+  instant's sample and the sample that releases it are 384 apart, so they
+  always lie in neighbouring blocks. Each latency reading is therefore the
+  nominal 24,576 cycles, or 7 cycles more when the pair straddles the start
+  of an odd block.
 
 Every run checks the following:
 
@@ -67,14 +74,15 @@ Case           Content
 ``noise``      noise on every channel, a burst on channel 9 whose payload
                contains the sync sequence, and a lone sync on channel 21
                that ends outside the search window
-``masked``     the ``edges`` input with ``chan_mask`` bit 40 cleared
+``masked``     the ``edges`` input with ``chan_mask`` bit 17 cleared, so
+               channels 3, 58 and 40 report, in that order
 =============  ==========================================================
 
 ``params.hex`` gives the sample and report-word counts, the window-close
 sample and the cumulative report-word count of each slot, and the
 ``sync_threshold`` and ``chan_mask`` that the model used. When these differ
 from the reset values, the bench writes them through the ring before
-``rst_n`` rises. The ``ring`` run is the exception and writes the mask in
+``rst_n`` rises. The ``traffic`` run is the exception and writes the mask in
 mid-traffic.
 
 Runs
@@ -82,37 +90,37 @@ Runs
 
 Sign-off builds the bench with Verilator and runs it once for each entry
 below, from the repository root. A run passes when its last line is
-``BENCH PASS``. Each full case costs about 1.8 million cycles, so we merged
-checks into five runs that share their traffic.
+``BENCH PASS``. A case with a report costs at least one slot of samples
+(1.4 to 1.8 million cycles), so the runs share their traffic: the memory
+test under traffic, both resets in mid-traffic and the configuration change
+all ride on one pass of the ``masked`` case.
 
 ======================  =========================================================
 Plusargs                Drives and checks
 ======================  =========================================================
-``+test=workload``      The ``workload`` case with ``rpt_ready`` high, checked
-                        bit-exactly. The status is read after each slot's last
-                        report. The run prints the figures below and fails when
-                        one is over its limit or a burst is dropped. The
-                        stamping latency must also lie within 72 cycles of 384
-                        input samples (27,600 cycles).
+``+test=workload``      The ``workload`` case at the nominal rate with
+                        ``rpt_ready`` high, checked bit-exactly. The status is
+                        read after each slot's last report. The run prints the
+                        figures below and fails when one is over its limit or a
+                        burst is dropped. The stamping latency must also lie
+                        within 72 cycles of 384 input samples (27,600 cycles).
 ``+test=stall``         The ``workload`` case behind the zero lead-in.
-                        ``rpt_ready`` is low for 1,500,000 cycles (13 ms, 250
-                        bit periods) from slot A's first report word, then
-                        for 460,000 cycles (4 ms) from slot B's (below).
-``+test=ring``          Ring fields, a configuration change in mid-traffic,
-                        input overruns and a ring reset under traffic, on the
-                        ``masked`` case (below).
-``+test=resets``        Each reset alone and both together, the reset in every
-                        cycle of a configuration transfer, and ``rst_n`` in
-                        mid-traffic followed by the whole ``edges`` case
+                        ``rpt_ready`` is low for 1,400,000 cycles (262 bit
+                        periods) from slot A's first report word, then for
+                        460,000 cycles (4 ms, 86 bit periods) from slot B's
                         (below).
-``+test=bist``          Memory tests from idle and with injected faults, and a
-                        test started under traffic followed by the ``noise``
-                        case (below).
+``+test=resets``        Ring fields, each reset alone and both together, memory
+                        tests from idle, and each reset in every cycle of a
+                        configuration transfer, without traffic (below).
+``+test=traffic``       The ``masked`` case with ``rst_n`` in mid-traffic, a
+                        configuration change, input overruns, offer jitter, a
+                        random ``rpt_ready`` and two ring resets, then a memory
+                        test under traffic followed by the ``noise`` case
+                        (below).
 ======================  =========================================================
 
-``+test=edges`` and ``+test=noise`` run those cases on their own with
-``rpt_ready`` high. They repeat checks of the merged runs and are kept out of
-the sign-off list, for debugging.
+``+test=edges`` and ``+test=noise`` run those cases on their own at the
+nominal rate with ``rpt_ready`` high, for debugging.
 
 Stall run
 ~~~~~~~~~
@@ -124,43 +132,23 @@ Stall run
   reports that left.
 - The lead-in places slot A's bursts at slot-buffer entries 203 to 223, so
   the start entry of the burst that the detector holds has bit 7 set. The
-  stall ends about 250 bit periods after that burst became complete. By
+  stall ends about 260 bit periods after that burst became complete. By
   then the samples that the detector had not yet fetched are overwritten,
   and a burst that is not dropped leaves a report that matches no expected
-  one.
+  one. The stall ends 88,000 cycles before slot B's first report is ready.
 - Slot B waits within the limit, with all 64 windows closing at one
   instant. Its 64 reports must leave bit-exactly, and no drop counter may
   change. Zero samples follow the case until 1,000 samples after
   ``rpt_ready`` returns, so the slot buffer keeps moving for the whole
   stall.
 
-Ring run
-~~~~~~~~
+Resets run
+~~~~~~~~~~
 
 - After both resets every field must read its reset value.
 - Two written patterns that toggle every configuration bit must read back,
   with the status unchanged. A shift without an update must leave the held
   configuration alone.
-- The ``masked`` case runs with ``rpt_ready`` high on three cycles in four.
-  The mask is written at sample 100 and must have landed before sample 600,
-  where the first marker is at the earliest.
-- After every 97th sample an extra sample is offered 1 to 63 cycles later,
-  and every fourth extra one carries a slot marker. Each must be dropped, so
-  the reports stay bit-exact and ``overrun_count`` equals the number offered
-  (255).
-- Once the first report word has left, ``ring_rst_n`` alone is pulsed and a
-  capture is held over the first three ``ring_clk`` edges after it. The read
-  must show the reset configuration. The all-ones mask that this restores
-  comes after every search window has closed, so the masked reports and all
-  counts must still be complete.
-- With the offer jitter, ``latency_max`` and ``latency_min`` must be exactly
-  14 cycles apart at the end, and both must lie within 79 cycles of 27,600.
-  The first readings are the high ones, so a minimum that never moves from
-  its first value fails.
-
-Resets run
-~~~~~~~~~~
-
 - Both resets together, with a capture held over the first three
   ``ring_clk`` edges after them. Every field must read its reset value.
 - One overrun is made, then ``rst_n`` alone is held low during a capture.
@@ -168,45 +156,58 @@ Resets run
   must read the held configuration with the status cleared.
 - Both resets together after a written configuration must restore the reset
   configuration.
+- A memory test from idle must end within 40,000 cycles with ``bist_fail``
+  clear. ``bist_done`` and ``bist_fail`` must clear within eight cycles of
+  ``bist_start``. A second ``bist_start`` pulse halfway through a test must
+  not lengthen it.
 - Reset during a configuration transfer. Configuration A is written, then
   configuration B, and the reset falls 0 to 14 ``clk`` cycles after
   ``ring_upd`` rises. That spans from three cycles before the update edge to
   eleven after it. We do this for ``rst_n`` alone and for ``ring_rst_n``
   alone, 30 cases in all. A and B differ in every field, and each injects a
-  memory fault into a different macro. After ``rst_n`` the ring must read B
-  and a memory test must fail in B's macro alone. After ``ring_rst_n`` the
-  ring must read the reset configuration and the memory test must pass. A
-  mixed or late transfer shows up as the wrong fail bit.
+  memory fault into a different macro. At offset n, B injects into macro
+  n mod 8 and A into macro 7 - (n mod 8). After ``rst_n`` the ring must read B
+  and a memory test must fail in B's macro alone, which also checks the
+  numbering of all eight macros. After ``ring_rst_n`` the ring must read the
+  reset configuration and the memory test must pass. A mixed or late
+  transfer shows up as the wrong fail bit.
 - After ``ring_rst_n`` at offsets 0 to 9, one more memory test starts that
   many cycles after the release, before the ring acts on its third
   ``ring_clk`` edge. The compute copy holds the reset values from the
   release on, so this test must pass as well. A copy that takes the last
   configuration sent before the reset fails it.
-- ``rst_n`` alone at a tenth of the ``edges`` case. Samples are offered in
+
+Traffic run
+~~~~~~~~~~~
+
+- ``rst_n`` alone at a tenth of the ``masked`` case. Samples are offered in
   the first cycle after the release and every 72 cycles up to 1,000 cycles,
-  and all must be ignored. The case then restarts from its first sample and
-  all four reports must be bit-exact.
-- ``ring_rst_n`` alone halfway through the restarted case, with a capture
-  over its first edges. No report, sample or count may be lost.
-
-Memory test run
-~~~~~~~~~~~~~~~
-
-- A memory test from idle must end within 40,000 cycles with ``bist_fail``
-  clear. ``bist_done`` and ``bist_fail`` must clear within eight cycles of
-  ``bist_start``.
-- For each macro k, ``bist_inject`` = 8 + k must set ``bist_fail[k]`` alone.
-  This also checks the macro numbering.
-- A second ``bist_start`` pulse halfway through a test must not lengthen it.
-- With the ``edges`` case running, ``rpt_ready`` is dropped while the third
-  report's fourth word is on the port, and ``bist_start`` is raised. That
-  report must complete, and no report may start before ``bist_done``. The
-  fourth burst (channel 40) is incomplete at that point and must be
-  discarded. Samples are offered during the test and for 1,000 cycles after
-  it, and all must be ignored.
+  and all must be ignored. The case then restarts from its first sample.
+- The mask is written at sample 100 of the restarted case and must have
+  landed before sample 600, where the first marker is at the earliest.
+  Channel 17 then gives no report.
+- After every 97th sample an extra sample is offered 1 to 63 cycles later,
+  and every fourth extra one carries a slot marker. Each must be dropped, so
+  the reports stay bit-exact and ``overrun_count`` equals the number offered
+  (244). ``rpt_ready`` is high on three cycles in four.
+- ``ring_rst_n`` alone halfway through the case, and again once the first
+  report word has left, each with a capture held over the first three
+  ``ring_clk`` edges after it. The read must show the reset configuration.
+  The all-ones mask that this restores comes after every search window has
+  closed, so no report, sample or count may be lost.
+- With the second report's fourth word on the port, ``rpt_ready`` is
+  dropped and ``bist_start`` is raised. That report must complete, and no
+  report may start before ``bist_done``. The third burst (channel 40) is
+  incomplete at that point and must be discarded. Samples are offered
+  during the test and for 1,000 cycles after it, and all must be ignored.
 - The ``noise`` case then runs from its first sample and must give exactly
-  one report (channel 9). ``report_count`` must count the three reports from
+  one report (channel 9). ``report_count`` must count the two reports from
   before the test as well.
+- With the offer jitter, ``latency_max`` and ``latency_min`` must be exactly
+  7 cycles apart at the end, and both must lie between 24,512 and 24,647
+  cycles.
+  The first readings are the late ones, so a minimum that never moves from
+  its first value fails.
 
 Figures
 -------
@@ -231,7 +232,7 @@ Running the bench
 
 ``scripts/run_bench.sh`` builds the bench with Verilator, using the kit's
 functional SRAM models with ``FUNCTIONAL`` defined and the kit's standard
-cells for the clock gate, and runs the listed tests, or the five sign-off
+cells for the clock gate, and runs the listed tests, or the four sign-off
 runs. The logs are placed in ``build/tb/``. ``BENCH_ARGS`` adds plusargs to
 every run (``+cases=DIR`` reads the cases from another folder), and
 ``BENCH_RTL`` replaces the design sources, for example with a netlist.
@@ -239,29 +240,51 @@ every run (``+cases=DIR`` reads the cases from another folder), and
 Results
 -------
 
-All five runs pass on the RTL with the cases in ``tests/cases``. The times
-below were taken with Verilator 5.046 on a shared machine, so they vary by
-about 30% from run to run.
+All four runs pass on the RTL with the cases in ``tests/cases``. The times
+below are the wall times of each run in sign-off (``signoff run
+signoff/maumee_brx.toml --only bench -j 4``), with Verilator 5.046 on a
+shared machine, where they vary by about 30% from run to run.
 
 =================  =============  ===========  ======================================
 Run                Simulated      Wall time    Outcome
 =================  =============  ===========  ======================================
-``workload``       29 ms          8.2 s        PASS, 128 reports
-``stall``          42 ms          12.2 s       PASS, slot A: 5 reports, 58
+``workload``       29 ms          8.9 s        PASS, 128 reports
+``stall``          39 ms          11.6 s       PASS, slot A: 5 reports, 58
                                                queue_stale, 1 burst_stale. Slot B:
                                                64 reports, no drop
-``ring``           16 ms          4.6 s        PASS, 3 reports, 255 overruns,
-                                               latency 27,594 to 27,608 cycles
-``resets``         22 ms          6.6 s        PASS
-``bist``           31 ms          10.4 s       PASS, memory test 10,248 cycles
+``resets``         5 ms           1.4 s        PASS, memory test 10,248 cycles
+``traffic``        28 ms          8.4 s        PASS, 3 reports, 244 overruns,
+                                               latency 24,577 to 24,584 cycles
 =================  =============  ===========  ======================================
 
-The five runs simulate 140 ms. They took 42 s together here and 46 s in
-sign-off on a busy machine, still above the 40 s that sign-off asks for all
-runs. Before the two stall runs were
-merged, the six runs simulated 139 ms and took 43 s in sign-off. A profile
-shows most of the time in the design's own evaluation, and the memory tests
-run slowest per cycle.
+The four runs simulate 101 ms (11.6 million ``clk`` cycles) and took 30 s
+together. The five runs that they replace simulated 140 ms (16.1 million
+cycles) and took 50 s in sign-off on the same machine, over the 40 s that
+sign-off allows for all runs:
+
+=================  =============  ===========
+Earlier run        Simulated      Wall time
+=================  =============  ===========
+``workload``       29 ms          9.9 s
+``stall``          42 ms          14.4 s
+``ring``           16 ms          5.6 s
+``resets``         22 ms          9.2 s
+``bist``           31 ms          10.5 s
+=================  =============  ===========
+
+A profile of the earlier runs put about 90% of the time in the design's own
+evaluation and about 10% in the bench. The design alone takes 2.4 s per
+million cycles even with every input idle, so the time follows the simulated
+cycles. We removed
+three things:
+
+- the separate ``ring``, ``resets`` and ``bist`` traffic, three passes of a
+  one-slot case before and after a memory test, now one pass of the
+  ``masked`` case and one of the ``noise`` case;
+- the eight memory tests with injected faults, whose macro numbering the
+  rst_n transfer cases now check with the fault that they inject anyway;
+- idle spacing, by offering samples every 64 cycles outside the
+  ``workload`` run.
 
 ===============================  ==========  ==========
 Figure                           Measured    Limit

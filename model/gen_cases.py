@@ -164,7 +164,7 @@ def noise():
 def masked():
     case = edges()
     case.name = "masked"
-    case.chan_mask = ALL_CHANNELS & ~(1 << 40)
+    case.chan_mask = ALL_CHANNELS & ~(1 << 17)
     case.source = "edges"
     return case
 

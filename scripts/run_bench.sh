@@ -8,7 +8,7 @@ build=${BENCH_BUILD:-build/tb}
 period_ns=8.695
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload stall ring resets bist)
+  tests=(workload stall resets traffic)
 fi
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

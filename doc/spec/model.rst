@@ -77,7 +77,7 @@ Case           Samples  Content
                         burst bit 140. Channel 21 carries the sync sequence alone, ending
                         10 bits after the marker, outside the search window. The lead-in
                         is 1,600 samples. Exactly one report is expected.
-``masked``     24,734   The ``edges`` input with ``chan_mask`` bit 40 cleared.
+``masked``     24,734   The ``edges`` input with ``chan_mask`` bit 17 cleared.
 =============  =======  =====================================================================
 
 Slot A arrivals stay below 20 bits, because each channel's slot A burst must
@@ -147,7 +147,7 @@ Test file            Checks
                      the true sync end, the reported bits equal the transmitted bits,
                      the words and ``rpt_last`` are framed as the interface specifies,
                      bursts leave in completion order and slot B leaves in channel
-                     order, ``noise`` gives one report and ``masked`` lacks channel 40.
+                     order, ``noise`` gives one report and ``masked`` lacks channel 17.
                      The committed case files equal what the model writes now.
 ===================  ==================================================================
 

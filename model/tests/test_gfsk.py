@@ -143,8 +143,8 @@ def test_edges_layout(cases):
     masked = cases["masked"]
     assert np.array_equal(masked.i_samples, case.i_samples)
     assert np.array_equal(masked.q_samples, case.q_samples)
-    assert not (masked.chan_mask >> 40) & 1
-    assert sorted(burst.chan for burst in masked.expected()) == [3, 17, 58]
+    assert not (masked.chan_mask >> 17) & 1
+    assert sorted(burst.chan for burst in masked.expected()) == [3, 40, 58]
 
 
 def test_noise_layout(cases):

@@ -138,12 +138,12 @@ def test_noise_case_single_report(results):
     assert [report.chan for report in reports] == [9]
 
 
-def test_masked_case_lacks_channel_40(results):
+def test_masked_case_lacks_channel_17(results):
     _, edges, _ = results["edges"]
     _, masked, _ = results["masked"]
-    assert 40 in [report.chan for report in edges]
+    assert 17 in [report.chan for report in edges]
     assert [report.chan for report in masked] == [report.chan for report in edges
-                                                  if report.chan != 40]
+                                                  if report.chan != 17]
 
 
 # COMMITTED CASES
