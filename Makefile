@@ -61,7 +61,8 @@ final: route
 # FULL SIGN-OFF
 # Rebuilds from synthesis to GDS, then runs the sign-off tool and every own
 # check even when an earlier one fails, and fails if any of them did.
-OWN_CHECKS = check-floorplan check-top-metal check-top-metal-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
+OWN_CHECKS = check-floorplan check-top-metal check-top-metal-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
+  mutant-proof mutant-proof-bad
 
 signoff:
 	rm -rf $(BUILD)
@@ -146,6 +147,17 @@ reset-sim:
 # bench reports bist_done unknown.
 reset-sim-bad:
 	bash scripts/reset_sim.sh --break
+
+# Equivalence of brx_det_trace and brx_corr_latency with two survivors of the
+# mutant draw. The bad target checks the outputs against a mutation of each
+# that matters, and passes only if both checks fail.
+.PHONY: mutant-proof mutant-proof-bad
+
+mutant-proof:
+	bash scripts/mutant_proof.sh
+
+mutant-proof-bad:
+	bash scripts/mutant_proof.sh --break
 
 # ECO ON THE ROUTED DESIGN
 # Reads the base 6_final views and writes the eco variant, whose 6_final
