@@ -200,14 +200,16 @@ Traffic run
   report may start before ``bist_done``. The third burst (channel 40) is
   incomplete at that point and must be discarded. Samples are offered
   during the test and for 1,000 cycles after it, and all must be ignored.
-- The ``noise`` case then runs from its first sample and must give exactly
-  one report (channel 9). ``report_count`` must count the two reports from
-  before the test as well.
-- With the offer jitter, ``latency_max`` and ``latency_min`` must be exactly
-  7 cycles apart at the end, and both must lie between 24,512 and 24,647
-  cycles.
-  The first readings are the late ones, so a minimum that never moves from
-  its first value fails.
+- The ``noise`` case then runs from its first sample, one sample every 65
+  cycles, and must give exactly one report (channel 9). ``report_count``
+  must count the two reports from before the test as well.
+- Before the noise case releases its first instant, ``latency_max`` and
+  ``latency_min`` must be exactly 7 cycles apart, and both must lie between
+  24,512 and 24,647 cycles. The first readings are the late ones, so a
+  minimum that never moves from its first value fails.
+- The noise case's readings are 384 cycles above that minimum. At the end
+  the minimum must be unchanged and the maximum must lie between 24,960 and
+  25,025 cycles.
 
 Figures
 -------
@@ -241,26 +243,28 @@ Results
 -------
 
 All four runs pass on the RTL with the cases in ``tests/cases``. The times
-below are the wall times of each run in sign-off (``signoff run
-signoff/maumee_brx.toml --only bench -j 4``), with Verilator 5.046 on a
-shared machine, where they vary by about 30% from run to run.
+below are the wall times of each run in sign-off at commit 9db2754 (``signoff
+run signoff/maumee_brx.toml --only bench,coverage,mutants -j 3``), with
+Verilator 5.046 on a shared machine, where they vary by about 30% from run
+to run.
 
 =================  =============  ===========  ======================================
 Run                Simulated      Wall time    Outcome
 =================  =============  ===========  ======================================
-``workload``       29 ms          8.9 s        PASS, 128 reports
+``workload``       29 ms          8.2 s        PASS, 128 reports
 ``stall``          39 ms          11.6 s       PASS, slot A: 5 reports, 58
                                                queue_stale, 1 burst_stale. Slot B:
                                                64 reports, no drop
-``resets``         5 ms           1.4 s        PASS, memory test 10,248 cycles
-``traffic``        28 ms          8.4 s        PASS, 3 reports, 244 overruns,
-                                               latency 24,577 to 24,584 cycles
+``resets``         5 ms           1.8 s        PASS, memory test 10,248 cycles
+``traffic``        28 ms          8.1 s        PASS, 3 reports, 244 overruns,
+                                               latency 24,577 to 24,584 cycles,
+                                               then 24,961 at most
 =================  =============  ===========  ======================================
 
-The four runs simulate 101 ms (11.6 million ``clk`` cycles) and took 30 s
+The four runs simulate 101 ms (11.6 million ``clk`` cycles) and took 29.7 s
 together. The five runs that they replace simulated 140 ms (16.1 million
-cycles) and took 50 s in sign-off on the same machine, over the 40 s that
-sign-off allows for all runs:
+cycles) and took 49.5 s at commit 91186ce (``--only bench -j 4``) on the same
+machine, over the 40 s that sign-off allows for all runs:
 
 =================  =============  ===========
 Earlier run        Simulated      Wall time
@@ -305,50 +309,125 @@ The bench on the synthesized and final netlists has not been run yet.
 Mutants
 ~~~~~~~
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic.
-The bench catches 25 of the 30, with two more proved equivalent, and 15 of
-the 20. That is one short of the 26 that sign-off asks for the first draw.
-Its five survivors change nothing at the ports, so no test can catch them:
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and asks for 26 and 14 of them to be caught.
 
-- ``brx_corr_latency``, bit 15 of ``cycle_count`` inverted on the hold
-  path. The counter then changes while a memory test holds the pipeline,
-  where it should stand still, and the clear at the end of every test
-  empties the monitor's pointers and reading. No reading spans a hold, so
-  the offset cancels in every later difference.
-- ``brx_det_trace``, ``issue_first`` set instead of cleared by ``clear``.
-  The flag only selects the start state for a survivor word that arrives
-  with it. After a clear no read is in flight, and no word can follow the
-  flag, because a traceback starts only after a whole burst has been
-  stepped.
-- ``brx_det_fetch``, ``burst_valid`` stuck at 1 in ``busy``, and
-  ``brx_clock_gate``, the test enable (``SCE``) of ``u_cg_det`` stuck at 1.
-  Both hold the detector's clock gate open. The detector then gets every
-  clock edge, which costs power but changes no state that it would not hold
-  anyway. The second one appeared when ``scan_en`` was connected to the
-  test enables. It replaced a mutant on the clock pin of the same cell,
-  which the bench caught, and with it the draw went from 26 caught to 25.
-- ``brx_ring``, ``status_req`` stuck at 0 on the hold path of its toggle.
-  The request then pulses every other cycle until an acknowledge returns,
-  and the ring loads a new snapshot on most of its edges instead of once
-  per handshake. A capture returns younger status than before, which the
-  interface allows. Note that the snapshot can now change while the ring
-  loads it. Only a simulation with delays or a crossing check can see that.
+=======  ==============================  ==========  ==========  ==========
+Commit   Bench                           Full draw   Control     Equivalent
+=======  ==============================  ==========  ==========  ==========
+91186ce  five runs                       25 of 30    15 of 20    2
+c4f98f8  four runs                       24 of 30    15 of 20    2
+9db2754  four runs, noise case at 65     25 of 30    15 of 20    2
+=======  ==============================  ==========  ==========  ==========
 
-Two of the five control survivors are of the same kinds: ``det_busy`` held
-in the detector's clock-gate enable, and bit 5 of the descriptor queue's
-``read_ptr`` inverted on the hold path, which the clear after every memory
-test resets. The other three (``capture`` of ``final_metric``,
+The figures for 91186ce come from the last run before this work. The other
+two come from ``signoff run signoff/maumee_brx.toml --only
+bench,coverage,mutants -j 3``, into ``build/signoff-mutants`` and
+``build/signoff-mutants2``. The full draw stays one short of the 26 that
+sign-off asks for, and the same five mutants survive.
+The first four-run bench let draw 30 through, bit 11 of the minimum inverted
+in the compare ``reading < latency_min``. With it the minimum follows every
+reading within 2,048 cycles above it, and the traffic run's last reading
+happened to be its smallest. The traffic run now reads the extremes before
+the noise case and runs that case at 65 cycles a sample, so its readings lie
+384 cycles above the minimum. The mutant then fails both checks.
+
+The five survivors of the full draw and what answers each:
+
+======  ======================================  ==========================================
+Draw    Mutant                                  Answer
+======  ======================================  ==========================================
+2       ``brx_corr_latency``, bit 15 of         equivalent at the unit's outputs, proved
+        ``cycle_count`` inverted while the      by ``make mutant-proof`` (latency miter)
+        pipeline is held
+10      ``brx_det_trace``, ``issue_first`` set  equivalent at the unit's outputs, proved
+        instead of cleared by ``clear``         by ``make mutant-proof`` (trace miter)
+16      ``brx_clock_gate``, ``SCE`` of          not proved, listed as a miss
+        ``u_cg_det`` stuck at 1
+27      ``brx_det_fetch``, ``burst_valid``      not proved, listed as a miss
+        stuck at 1 in ``busy``
+29      ``brx_ring``, ``status_req`` stuck at   changes ``ring_so`` within what the
+        0 while the toggle holds                interface allows, listed as a miss
+======  ======================================  ==========================================
+
+Draw 2 changes the latency monitor's cycle count only while ``hold`` is
+high, and every hold is a memory test whose last cycle raises ``clear``.
+The clear empties the monitor's pointers and its pending reading, so no
+reading ever spans a hold and the offset cancels in every later difference.
+Draw 10 sets the first-issue flag for one cycle after a clear. The flag and
+its two delayed copies only choose the start state of a survivor word that
+arrives with them, and ``clear`` has just cancelled every read.
+
+Draws 16 and 27 both hold the detector's clock gate open, so the detector
+gets every clock edge. We expect no change at the ports, but we have no
+proof. It is not a plain register check either: ``burst_stale`` in
+``brx_det_fetch`` has no enable and follows ``ring_wptr`` while the detector
+is idle, so the two designs differ inside until the next burst is taken. A
+proof needs the slot-buffer read protocol as an assumption and an invariant
+over the whole detector.
+
+Draw 29 makes the status request pulse every other cycle until the
+acknowledge returns, so the ring loads a new status on most of its edges
+instead of once per handshake. A capture then returns younger status. The
+interface bounds the age of a captured status from above (1 us) and sets no
+lower bound, so a test written from it cannot tell the two apart. Note that
+the snapshot can now change while the ring loads it, which only a
+simulation with delays or a crossing check can see.
+
+Two of the five control survivors are of the same kinds as draws 16 and 2:
+``det_busy`` held in the detector's clock-gate enable, and bit 5 of the
+descriptor queue's ``read_ptr`` inverted while held, which the clear after
+every memory test resets. The other three (``capture`` of ``final_metric``,
 ``metric_last`` in ``in_burst`` and the lost reset of ``burst_stale``) have
-not been analysed, because the control draw already passes.
+not been analysed, because the control draw passes.
+
+Survivor proofs
+~~~~~~~~~~~~~~~
+
+``scripts/mutant_proof.sh`` copies the unit from ``rtl/`` into
+``build/own/mutants`` under the name ``<unit>_mutant`` with the one line
+changed, and proves with SBY (k-induction to depth 4 on yices) that a miter
+of the two copies (``tests/mutants/``) has equal outputs in every cycle.
+Every flop starts at zero, as in sign-off's own equivalence check, and all
+inputs are free unless stated.
+
+- The trace miter compares every output of ``brx_det_trace`` at
+  ``NSTATES`` = 4. It also asserts that every flop of the two copies agrees
+  except ``issue_first``, ``requested_first`` and ``arrived_first``, and that
+  each of those three may differ only while the read request that goes with
+  it is low. This is its induction invariant.
+- The latency miter compares ``latency_max`` and ``latency_min`` of
+  ``brx_corr_latency``. The environment follows the plan and the memory
+  test: a hold ends only after a cycle with ``clear``, a ``stop`` has its
+  ``start`` recorded since the last clear, and fewer than 20 instants are
+  open (an instant is released 384 input samples after its own, at most 19
+  instants later). The invariant is that only bit 15 of the cycle counts
+  differs, and that every open start cycle carries the same difference
+  unless a hold came since the last clear.
+
+``make mutant-proof-bad`` repeats both checks as bounded checks of the
+outputs alone, with the invariant left out, on mutations that do matter:
+``surv_rreq`` set by ``clear`` in ``brx_det_trace`` and bit 15 of the cycle
+count inverted while running in ``brx_corr_latency``. It passes only when
+both fail. Each run takes about 5 s.
+
+========================  ================================================
+Target                    Outcome
+========================  ================================================
+``mutant-proof``          PASS, both miters proved by k-induction
+``mutant-proof-bad``      passes. The trace outputs differ at step 1
+                          (``surv_rreq``, ``busy``) and ``latency_max`` at
+                          step 3.
+========================  ================================================
 
 Own checks
 ----------
 
 Two short simulations cover what sign-off does not check: a scan shift
 through every chain of the netlist, and a four-state simulation of the RTL
-in which no control output may be unknown after reset. Each has a second
-target that runs it on a broken input and passes only when the check
-rejects that input.
+in which no control output may be unknown after reset. The survivor proofs
+above are run the same way. Each has a second target that runs it on a
+broken input and passes only when the check rejects that input.
 
 ======================  ============================================================
 Target                  Runs
@@ -358,6 +437,8 @@ Target                  Runs
 ``reset-sim``           four-state reset simulation of the RTL
 ``reset-sim-bad``       the same on a copy of the RTL in which ``bist_done`` has
                         no reset
+``mutant-proof``        equivalence of two mutant survivors with their units
+``mutant-proof-bad``    the same checks against two mutations that matter
 ======================  ============================================================
 
 Scan shift

@@ -37,8 +37,8 @@ cases in `tests/cases`.
 | Logic cells (ABC buffers removed) | plan 30,000, ceiling 60,000 | 39,894 flat, NSTATES = 4 | P3 synthesis, commit 29f1c7b |
 | Starting utilization | 53% | 53% of the synthesized area | P3 floorplan, commit 29f1c7b |
 | Outline | 1.5:1, west to east | 2163.84 x 1451.52 um die | P3 floorplan, commit 29f1c7b |
-| Line and branch coverage | 90% | 99.8% and 99.4% | sign-off coverage, commit 996a110 |
-| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 15 of 20 | sign-off mutants, commit 996a110 |
+| Line and branch coverage | 90% | 99.8% and 99.4% | sign-off coverage, commit 9db2754 |
+| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 15 of 20 | sign-off mutants, commit 9db2754 |
 
 ## Status
 
@@ -67,8 +67,10 @@ Open, each in `signoff/pending` or below:
 - The kit's DRC deck found 260 NW.b1 markers on the 1 um gap between
   `u_slot1` and `u_slot2` in F1. The floorplan now leaves 2 um; that layout
   has not been rebuilt yet.
-- Mutants: 25 of 30 in the full draw. The five survivors change nothing at
-  the ports (reasons in `signoff/pending` and doc/verification.rst).
+- Mutants: 25 of 30 in the full draw. Two survivors are proved equivalent
+  at their units' outputs (`make mutant-proof`), two hold the detector's
+  clock gate open and are not proved, and one returns younger ring status,
+  which the interface allows (doc/verification.rst).
 - The IR-drop figure feeds the grid at every TopMetal1 pin; the plan's chip
   straps every 200 um are not modelled as sources yet, so it is optimistic.
 - The first 40 bits of a report (ramp-up and sync) are sampled at the
@@ -86,7 +88,8 @@ Open, each in `signoff/pending` or below:
   hierarchical synthesis). Synthesis merges the paired states.
 - Logic cells are about 33% over the 30,000 plan, mostly the correlator
   (19,084), whose 64-entry descriptor queue is held in flops.
-- The bench takes about 43 to 60 s of simulation, over the 40 s aim.
+- The bench's four sign-off runs take about 30 s of simulation, within the
+  40 s aim.
 
 ## Outline
 
