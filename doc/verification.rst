@@ -24,7 +24,7 @@ Sample k of a case is offered at cycle S + floor(k x 575 / 8), where S is
 traffic restarts after a memory test. This is the nominal 1.6 MS/s. Only the
 ``workload`` run needs the nominal rate for its figures, so the other runs
 offer one sample every 64 cycles, the closest spacing that the interface
-accepts. The design processes samples by count, so the reports are the same
+accepts (65 for the ``noise`` case of the ``traffic`` run, below). The design processes samples by count, so the reports are the same
 at both rates, and the plan's release margin is stated at 64 cycles. This
 cuts those runs by 11%. Two runs add to this:
 
@@ -238,6 +238,8 @@ cells for the clock gate, and runs the listed tests, or the four sign-off
 runs. The logs are placed in ``build/tb/``. ``BENCH_ARGS`` adds plusargs to
 every run (``+cases=DIR`` reads the cases from another folder), and
 ``BENCH_RTL`` replaces the design sources, for example with a netlist.
+Its own build (``-O3``) ran the four runs in 7.6, 10.8, 1.4 and 7.4 s at
+commit 2155186.
 
 Results
 -------
