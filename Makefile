@@ -149,8 +149,9 @@ reset-sim-bad:
 	bash scripts/reset_sim.sh --break
 
 # Equivalence of brx_det_trace and brx_corr_latency with two survivors of the
-# mutant draw. The bad target checks the outputs against a mutation of each
-# that matters, and passes only if both checks fail.
+# mutant draw, and of brx_det behind its clock gate and clocked on every edge.
+# The bad target checks the outputs against a change of each that matters,
+# and passes only if all three checks fail.
 .PHONY: mutant-proof mutant-proof-bad
 
 mutant-proof:

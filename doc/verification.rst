@@ -326,7 +326,9 @@ The figures for 91186ce come from the last run before this work. The other
 two come from ``signoff run signoff/maumee_brx.toml --only
 bench,coverage,mutants -j 3``, into ``build/signoff-mutants`` and
 ``build/signoff-mutants2``. The full draw stays one short of the 26 that
-sign-off asks for, and the same five mutants survive.
+sign-off asks for, and the same five mutants survive. Our own proofs show
+four of them equivalent at their units' outputs, which sign-off's own check
+did not decide within its time.
 The first four-run bench let draw 30 through, bit 11 of the minimum inverted
 in the compare ``reading < latency_min``. With it the minimum follows every
 reading within 2,048 cycles above it, and the traffic run's last reading
@@ -344,10 +346,12 @@ Draw    Mutant                                  Answer
         pipeline is held
 10      ``brx_det_trace``, ``issue_first`` set  equivalent at the unit's outputs, proved
         instead of cleared by ``clear``         by ``make mutant-proof`` (trace miter)
-16      ``brx_clock_gate``, ``SCE`` of          not proved, listed as a miss
-        ``u_cg_det`` stuck at 1
-27      ``brx_det_fetch``, ``burst_valid``      not proved, listed as a miss
-        stuck at 1 in ``busy``
+16      ``brx_clock_gate``, ``SCE`` of          equivalent at the detector's outputs,
+        ``u_cg_det`` stuck at 1                 proved by ``make mutant-proof``
+                                                (detector miter)
+27      ``brx_det_fetch``, ``burst_valid``      equivalent at the detector's outputs,
+        stuck at 1 in ``busy``                  proved by ``make mutant-proof``
+                                                (detector miter)
 29      ``brx_ring``, ``status_req`` stuck at   changes ``ring_so`` within what the
         0 while the toggle holds                interface allows, listed as a miss
 ======  ======================================  ==========================================
@@ -361,12 +365,11 @@ its two delayed copies only choose the start state of a survivor word that
 arrives with them, and ``clear`` has just cancelled every read.
 
 Draws 16 and 27 both hold the detector's clock gate open, so the detector
-gets every clock edge. We expect no change at the ports, but we have no
-proof. It is not a plain register check either: ``burst_stale`` in
-``brx_det_fetch`` has no enable and follows ``ring_wptr`` while the detector
-is idle, so the two designs differ inside until the next burst is taken. A
-proof needs the slot-buffer read protocol as an assumption and an invariant
-over the whole detector.
+gets every clock edge (the busy flag of draw 27 feeds nothing but the
+gate). The two designs do differ inside. ``bm``, ``metric_first``,
+``metric_last`` and ``burst_stale`` have no enable or follow inputs that move
+while the detector is idle, so the free-running copy reloads them. None of
+them is read before the next burst reloads them in both copies.
 
 Draw 29 makes the status request pulse every other cycle until the
 acknowledge returns, so the ring loads a new status on most of its edges
@@ -376,10 +379,11 @@ lower bound, so a test written from it cannot tell the two apart. Note that
 the snapshot can now change while the ring loads it, which only a
 simulation with delays or a crossing check can see.
 
-Two of the five control survivors are of the same kinds as draws 16 and 2:
-``det_busy`` held in the detector's clock-gate enable, and bit 5 of the
-descriptor queue's ``read_ptr`` inverted while held, which the clear after
-every memory test resets. The other three (``capture`` of ``final_metric``,
+Two of the five control survivors are of the same kinds as draws 16 and 2.
+``det_busy`` held in the detector's clock-gate enable opens the gate for
+good, which the detector miter covers. Bit 5 of the descriptor queue's
+``read_ptr`` inverted while held is reset by the clear after every memory
+test, which has not been proved. The other three (``capture`` of ``final_metric``,
 ``metric_last`` in ``in_burst`` and the lost reset of ``burst_stale``) have
 not been analysed, because the control draw passes.
 
@@ -406,20 +410,32 @@ inputs are free unless stated.
   instants later). The invariant is that only bit 15 of the cycle counts
   differs, and that every open start cycle carries the same difference
   unless a hold came since the last clear.
+- The detector miter runs two copies of ``brx_det`` at ``NSTATES`` = 4, one
+  behind a model of the kit's gate (a latch open while ``clk`` is low, and
+  an AND) enabled by ``desc_valid``, its own ``busy`` or ``clear``, and one
+  on every edge. It compares every output but ``busy`` and needs
+  ``multiclock`` and a depth of 8. The environment is the slot buffer's read
+  port, which grants only a raised request and returns one word for each
+  grant. The invariant relates the fetch's read counters, pointers and
+  pipeline flags as they are in every reachable state, and asserts that
+  every flop agrees except the four above, each only while nothing reads
+  it.
 
-``make mutant-proof-bad`` repeats both checks as bounded checks of the
-outputs alone, with the invariant left out, on mutations that do matter:
-``surv_rreq`` set by ``clear`` in ``brx_det_trace`` and bit 15 of the cycle
-count inverted while running in ``brx_corr_latency``. It passes only when
-both fail. Each run takes about 5 s.
+``make mutant-proof-bad`` repeats the checks as bounded checks of the
+outputs alone, with the invariant left out, on changes that do matter:
+``surv_rreq`` set by ``clear`` in ``brx_det_trace``, bit 15 of the cycle
+count inverted while running in ``brx_corr_latency``, and the detector's
+gate enabled without ``busy``. It passes only when all three fail. The
+proofs take about 50 s together and the bounded checks 4 s.
 
 ========================  ================================================
 Target                    Outcome
 ========================  ================================================
-``mutant-proof``          PASS, both miters proved by k-induction
+``mutant-proof``          PASS, all three miters proved by k-induction
 ``mutant-proof-bad``      passes. The trace outputs differ at step 1
-                          (``surv_rreq``, ``busy``) and ``latency_max`` at
-                          step 3.
+                          (``surv_rreq``, ``busy``), ``latency_max`` at
+                          step 3 and the detector's ``burst_stale_count``
+                          at step 3.
 ========================  ================================================
 
 Own checks
@@ -439,8 +455,8 @@ Target                  Runs
 ``reset-sim``           four-state reset simulation of the RTL
 ``reset-sim-bad``       the same on a copy of the RTL in which ``bist_done`` has
                         no reset
-``mutant-proof``        equivalence of two mutant survivors with their units
-``mutant-proof-bad``    the same checks against two mutations that matter
+``mutant-proof``        equivalence of four mutant survivors with their units
+``mutant-proof-bad``    the same checks against three changes that matter
 ======================  ============================================================
 
 Scan shift

@@ -6,7 +6,7 @@ cd "$root"
 export TMPDIR=${TMPDIR:-/tmp}
 
 # --break checks each miter, outputs only, against a mutation that does
-# change them, and passes only when both checks fail
+# change them, and passes only when all three checks fail
 expect_fail=0
 build=build/own/mutants
 mode="prove"
@@ -15,7 +15,7 @@ if [ "${1:-}" = "--break" ]; then
   expect_fail=1
   build=build/own/mutants-bad
   mode="bmc"
-  defines="-D OUTPUTS_ONLY"
+  defines="-D OUTPUTS_ONLY -D NO_BUSY"
 fi
 rm -rf "$build"
 mkdir -p "$build"
@@ -42,7 +42,8 @@ mutate() {
 # MUTANTS
 # trace: issue_first set instead of cleared by clear
 # latency: bit 15 of cycle_count inverted while held
-# --break: surv_rreq set by clear, and bit 15 inverted while running
+# --break: surv_rreq set by clear, bit 15 inverted while running, and the
+# detector's gate without busy (NO_BUSY in the miter)
 if [ $expect_fail = 0 ]; then
   mutate brx_det_trace "end else if (clear) begin" "issue_first <= 1'b0;" "issue_first <= 1'b1;"
   mutate brx_corr_latency "else if (run)" "cycle_count <= cycle_count + 16'd1;" \
@@ -56,30 +57,34 @@ fi
 # PROOFS
 # Every flop starts at zero, as in sign-off's own equivalence check. Each
 # miter asserts its own induction invariant, so k-induction proves it at a
-# small depth.
+# small depth. The detector miter models the clock gate's latch, so it needs
+# multiclock and twice the depth.
 status=0
-for proof in trace:brx_det_trace latency:brx_corr_latency; do
-  miter=${proof%%:*}
-  module=${proof#*:}
-  cat > "$build/$miter.sby" <<SBY
-[options]
-mode $mode
-depth 4
-
-[engines]
-smtbmc yices
-
-[script]
-read_slang $defines $module.sv ${module}_mutant.sv ${miter}_miter.sv --top ${miter}_miter
-prep -top ${miter}_miter
-flatten
-zinit -all
-
-[files]
-$root/rtl/$module.sv
-$root/$build/${module}_mutant.sv
-$root/tests/mutants/${miter}_miter.sv
-SBY
+prove() {
+  local miter=$1 clocks=$2 depth=$3
+  shift 3
+  local sources="$*"
+  {
+    echo "[options]"
+    echo "mode $mode"
+    echo "depth $depth"
+    echo "multiclock $clocks"
+    echo
+    echo "[engines]"
+    echo "smtbmc yices"
+    echo
+    echo "[script]"
+    echo "read_slang $defines $(for file in $sources; do basename "$file"; done | tr '\n' ' ')--top ${miter}_miter"
+    echo "prep -top ${miter}_miter"
+    echo "flatten"
+    echo "memory_map"
+    echo "opt_clean"
+    echo "zinit -all"
+    echo
+    echo "[files]"
+    for file in $sources; do echo "$root/$file"; done
+  } > "$build/$miter.sby"
+  local start verdict
   start=$(date +%s)
   verdict=$(cd "$build" && timeout 1800 sby -f "$miter.sby" > "$miter.log" 2>&1; tail -1 "$miter/status" 2>/dev/null || echo ERROR)
   verdict=${verdict%% *}
@@ -90,7 +95,12 @@ SBY
   if [ $expect_fail = 1 ] && [ "$verdict" != FAIL ]; then
     status=1
   fi
-done
+}
+
+prove trace off 4 rtl/brx_det_trace.sv $build/brx_det_trace_mutant.sv tests/mutants/trace_miter.sv
+prove latency off 4 rtl/brx_corr_latency.sv $build/brx_corr_latency_mutant.sv tests/mutants/latency_miter.sv
+prove det on 8 rtl/brx_pkg.sv rtl/brx_det.sv rtl/brx_det_acs.sv rtl/brx_det_fetch.sv rtl/brx_det_trace.sv \
+  tests/mutants/det_miter.sv
 
 if [ $status = 0 ]; then
   echo "PROOF PASS"

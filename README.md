@@ -67,10 +67,9 @@ Open, each in `signoff/pending` or below:
 - The kit's DRC deck found 260 NW.b1 markers on the 1 um gap between
   `u_slot1` and `u_slot2` in F1. The floorplan now leaves 2 um; that layout
   has not been rebuilt yet.
-- Mutants: 25 of 30 in the full draw. Two survivors are proved equivalent
-  at their units' outputs (`make mutant-proof`), two hold the detector's
-  clock gate open and are not proved, and one returns younger ring status,
-  which the interface allows (doc/verification.rst).
+- Mutants: 25 of 30 in the full draw. Four survivors are proved equivalent
+  at their units' outputs (`make mutant-proof`), and the fifth returns
+  younger ring status, which the interface allows (doc/verification.rst).
 - The IR-drop figure feeds the grid at every TopMetal1 pin; the plan's chip
   straps every 200 um are not modelled as sources yet, so it is optimistic.
 - The first 40 bits of a report (ramp-up and sync) are sampled at the
