@@ -329,6 +329,7 @@ bench,coverage,mutants -j 3``, into ``build/signoff-mutants`` and
 sign-off asks for, and the same five mutants survive. Our own proofs show
 four of them equivalent at their units' outputs, which sign-off's own check
 did not decide within its time.
+
 The first four-run bench let draw 30 through, bit 11 of the minimum inverted
 in the compare ``reading < latency_min``. With it the minimum follows every
 reading within 2,048 cycles above it, and the traffic run's last reading
@@ -383,19 +384,20 @@ Two of the five control survivors are of the same kinds as draws 16 and 2.
 ``det_busy`` held in the detector's clock-gate enable opens the gate for
 good, which the detector miter covers. Bit 5 of the descriptor queue's
 ``read_ptr`` inverted while held is reset by the clear after every memory
-test, which has not been proved. The other three (``capture`` of ``final_metric``,
-``metric_last`` in ``in_burst`` and the lost reset of ``burst_stale``) have
-not been analysed, because the control draw passes.
+test, but that has not been proved. The other three (``capture`` of
+``final_metric``, ``metric_last`` in ``in_burst`` and the lost reset of
+``burst_stale``) have not been analysed, because the control draw passes.
 
 Survivor proofs
 ~~~~~~~~~~~~~~~
 
-``scripts/mutant_proof.sh`` copies the unit from ``rtl/`` into
-``build/own/mutants`` under the name ``<unit>_mutant`` with the one line
-changed, and proves with SBY (k-induction to depth 4 on yices) that a miter
-of the two copies (``tests/mutants/``) has equal outputs in every cycle.
-Every flop starts at zero, as in sign-off's own equivalence check, and all
-inputs are free unless stated.
+``scripts/mutant_proof.sh`` proves with SBY (k-induction on yices) that a
+miter of the unit with and without the mutation (``tests/mutants/``) has
+equal outputs in every cycle. For draws 2 and 10 it copies the unit from
+``rtl/`` into ``build/own/mutants`` under the name ``<unit>_mutant`` with
+the one line changed. Draws 16 and 27 change only the detector's clock, so
+that miter holds both versions itself. Every flop starts at zero, as in
+sign-off's own equivalence check, and all inputs are free unless stated.
 
 - The trace miter compares every output of ``brx_det_trace`` at
   ``NSTATES`` = 4. It also asserts that every flop of the two copies agrees
@@ -414,12 +416,12 @@ inputs are free unless stated.
   behind a model of the kit's gate (a latch open while ``clk`` is low, and
   an AND) enabled by ``desc_valid``, its own ``busy`` or ``clear``, and one
   on every edge. It compares every output but ``busy`` and needs
-  ``multiclock`` and a depth of 8. The environment is the slot buffer's read
+  ``multiclock`` and a depth of 8 where the others use 4. The environment is the slot buffer's read
   port, which grants only a raised request and returns one word for each
   grant. The invariant relates the fetch's read counters, pointers and
   pipeline flags as they are in every reachable state, and asserts that
-  every flop agrees except the four above, each only while nothing reads
-  it.
+  every flop agrees except the four named above, each only while nothing
+  reads it.
 
 ``make mutant-proof-bad`` repeats the checks as bounded checks of the
 outputs alone, with the invariant left out, on changes that do matter:
