@@ -113,13 +113,17 @@ module det_miter (
     assert (!u_design.u_trace.arrived_first || u_design.u_trace.arrived);
     assert (!u_design.u_fetch.det_rd_req || u_design.u_fetch.burst_valid);
     assert (u_design.u_fetch.words_to_receive == 0 || u_design.u_fetch.burst_valid);
-    assert (!(u_design.u_acs.capture || u_design.u_acs.scanning || u_design.u_acs.best_valid) || (u_design.queued && !u_design.queued_best_valid));
+    assert (!(u_design.u_acs.capture || u_design.u_acs.scanning || u_design.u_acs.best_valid)
+            || (u_design.queued && !u_design.queued_best_valid));
     assert (!u_design.u_fetch.burst_done || u_design.u_fetch.filled != 0);
-    assert (int'(u_design.u_fetch.words_to_receive) == int'(u_design.u_fetch.words_to_request) + int'(u_design.u_fetch.det_rd_req) + int'(owed));
+    assert (int'(u_design.u_fetch.words_to_receive)
+            == int'(u_design.u_fetch.words_to_request) + int'(u_design.u_fetch.det_rd_req) + int'(owed));
     assert (u_design.u_fetch.words_to_request <= 17 && u_design.u_fetch.words_to_receive <= 17);
-    assert (int'(u_design.u_fetch.reserved) == int'(u_design.u_fetch.filled) + int'(owed) + int'(u_design.u_fetch.det_rd_req));
+    assert (int'(u_design.u_fetch.reserved)
+            == int'(u_design.u_fetch.filled) + int'(owed) + int'(u_design.u_fetch.det_rd_req));
     assert (u_design.u_fetch.reserved <= 5);
-    assert (int'(u_design.u_acs.capture) + int'(u_design.u_acs.scanning) + int'(u_design.u_acs.best_valid) <= 1);
+    assert (int'(u_design.u_acs.capture) + int'(u_design.u_acs.scanning)
+            + int'(u_design.u_acs.best_valid) <= 1);
     assert (!u_design.u_acs.scanning || u_design.u_acs.scan_index != 0);
   end
 
