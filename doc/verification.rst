@@ -264,7 +264,8 @@ Run                Simulated      Wall time    Outcome
 =================  =============  ===========  ======================================
 
 The four runs simulate 101 ms (11.6 million ``clk`` cycles) and took 29.7 s
-together. The five runs that they replace simulated 140 ms (16.1 million
+together. The run at d071063 took 34.0 s on a busier machine, with
+``traffic`` at 11.5 s. The five runs that they replace simulated 140 ms (16.1 million
 cycles) and took 49.5 s at commit 91186ce (``--only bench -j 4``) on the same
 machine, over the 40 s that sign-off allows for all runs:
 
@@ -320,12 +321,14 @@ Commit   Bench                           Full draw   Control     Equivalent
 91186ce  five runs                       25 of 30    15 of 20    2
 c4f98f8  four runs                       24 of 30    15 of 20    2
 9db2754  four runs, noise case at 65     25 of 30    15 of 20    2
+d071063  the same bench                  25 of 30    15 of 20    2
 =======  ==============================  ==========  ==========  ==========
 
 The figures for 91186ce come from the last run before this work. The other
-two come from ``signoff run signoff/maumee_brx.toml --only
-bench,coverage,mutants -j 3``, into ``build/signoff-mutants`` and
-``build/signoff-mutants2``. The full draw stays one short of the 26 that
+three come from ``signoff run signoff/maumee_brx.toml --only
+bench,coverage,mutants -j 3``, into ``build/signoff-mutants``,
+``build/signoff-mutants2`` and ``build/signoff-final`` (the last with
+``lock`` and ``design`` too, both passing). The full draw stays one short of the 26 that
 sign-off asks for, and the same five mutants survive. Our own proofs show
 four of them equivalent at their units' outputs, which sign-off's own check
 did not decide within its time.
