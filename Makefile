@@ -65,7 +65,7 @@ final: route
 # check and the hand-off views even when an earlier one fails, and fails if
 # any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS = check-floorplan check-top-metal check-top-metal-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
-  clock-report-final views views-bad
+  mutant-proof mutant-proof-bad clock-report-final views views-bad
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -193,6 +193,18 @@ reset-sim:
 # bench reports bist_done unknown.
 reset-sim-bad:
 	bash scripts/reset_sim.sh --break
+
+# Equivalence of brx_det_trace and brx_corr_latency with two survivors of the
+# mutant draw, and of brx_det behind its clock gate and clocked on every edge.
+# The bad target checks the outputs against a change of each that matters,
+# and passes only if all three checks fail.
+.PHONY: mutant-proof mutant-proof-bad
+
+mutant-proof:
+	bash scripts/mutant_proof.sh
+
+mutant-proof-bad:
+	bash scripts/mutant_proof.sh --break
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, scan netlist and the constraints of both modes from the
