@@ -20,12 +20,18 @@ R3     snapshot  clock tree      -0.50     n/a        n/a      n/a       n/a    
 R3b    snapshot  GDS             +0.284    0.00       -0.106   0         0      58,022 cells, 60.3%
 F1     0b2440a   sign-off        +0.148    0.00       -0.063   0         0      61,700 cells, 62.2%
 E1     c5faa98   ECO, round 2    +0.141    0.00       +0.004   0         0      1,037,500 cell um2
+X1     492ad1d   GDS             -0.055    n/a        +0.106   0         0      1,024,870 cell um2
+X2     4b54a4a   sign-off        +1.086    0.00       +0.008   0         0      958,001 cell um2
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
 test-enable fix), with the flow scripts of their time;
 their setup and hold figures are sign-off's on the extracted layout.
+X1 gives the flow's final report on its merged constraints (X1 was not
+signed off), X2 sign-off's figures without the function checks; its DRC
+count is the kit's deck.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
-:doc:`r2_r3_stopped`, :doc:`r3b_routed`, :doc:`f1_signoff`, :doc:`e1_eco`.
+:doc:`r2_r3_stopped`, :doc:`r3b_routed`, :doc:`f1_signoff`, :doc:`e1_eco`,
+:doc:`x1_x2_clock_tree`.

@@ -78,6 +78,11 @@ groups (function checks and DRC left out)::
     power 64.43 mW, ir drop VDD 0.18533 %, VSS 0.17675 %
 
 Setup, hold, slew, capacitance, fanout, routing, LVS, power and IR pass.
+The kit's DRC deck, run alone on the whole GDS (32 minutes), found no
+violation, so the 2 um gap between ``u_slot1`` and ``u_slot2`` clears
+F1's 260 NW.b1 markers.
+
+.. image:: x2_routed.png
 The memory-test registers, which drive the ``bist_*`` ports, arrive 0.63 ns
 after the mean at slow. The tree put a 1 ns chain of delay buffers ahead of
 ``u_cg_bist``, and the SRAM hookup of ``u_slot0`` took the middle of that
