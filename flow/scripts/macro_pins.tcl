@@ -21,7 +21,10 @@ proc outside_halo {box y} {
 # SRAM READ REGISTERS
 # Each DOUT pin drives one register, which is moved under the pin just outside
 # the halo, because global placement pulls it towards its fanout and the macro
-# output is only characterised up to 64 fF.
+# output is only characterised up to 64 fF. The register then drives its
+# fanout from the macro edge, often around the slot pair, which the estimates
+# undercount (355 fF extracted on a 300 fF output), so it takes the
+# double-strength flop.
 set moved 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -46,6 +49,10 @@ foreach inst [$block getInsts] {
     set width [[$flop getMaster] getWidth]
     $flop setLocation [expr {$x - $width / 2}] [outside_halo $box $y]
     $flop setPlacementStatus PLACED
+    set stronger [[ord::get_db] findMaster [regsub {_1$} [[$flop getMaster] getName] _2]]
+    if {$stronger ne "NULL"} {
+      $flop swapMaster $stronger
+    }
     incr moved
   }
 }
