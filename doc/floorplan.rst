@@ -271,11 +271,7 @@ that copy.
 Status
 ------
 
-We have run the flow through detailed placement, with both checks, on the
-RTL as it stood with the correlator still a port-only stub (24,600 logic
-cells without ABC buffers, 196,000 um2). Both checks passed, and the run
-took 3 minutes and 0.54 GB on 8 cores. The outline then rested on the plan's
-cell area, so the placed utilization was 41.7% against 52.8% sized.
-
-The clock tree, routing and the static drop analysis have not been run yet.
-The drop figures above are estimates.
+The runs that decided this floorplan and flow are recorded in ``runs/``
+(see its table). The outline, macro places, pins and grid have been
+unchanged since run X1, the first with the 2 um slot gap. The static drop with
+the 200 um feed was 0.19% on F1's layout and 0.19% on X2's (sign-off, VDD).
