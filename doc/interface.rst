@@ -145,10 +145,13 @@ values for all 64 channels and the next one the new values. A memory test
 reads ``bist_inject`` when it starts.
 
 Status is sampled in the ``clk`` domain and sent to the ring continuously.
-A capture returns a status no older than 1 us, except that for up to 1 us
-after ``ring_rst_n`` rises it may return the status reset values. The latency monitor records,
-for every resampler instant released to the correlator, the cycles from the
-acceptance of the input sample at that instant to its release. The stamping
+A capture returns the status of an instant between 150 ns (three
+``ring_clk`` periods) and 1 us before its edge, except that for up to 1 us
+after ``ring_rst_n`` rises it may return the status reset values. An event
+counted less than 150 ns before a capture is therefore never in it.
+
+The latency monitor records, for every resampler instant released to the
+correlator, the cycles from the acceptance of the input sample at that instant to its release. The stamping
 latency is the fixed 384 input samples (240 us) described in the plan.
 
 Resets
