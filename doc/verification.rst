@@ -6,7 +6,10 @@ through its ports and checks it against :doc:`interface` and the plan. It
 was written from those two documents, without the RTL. Expected reports come
 from the reference model, which writes each test case as three hex files in
 ``tests/cases/<case>/``. The bench never reaches inside the design, never
-overrides a parameter and writes no file.
+overrides a parameter and writes no file. The status-age probes of the
+``resets`` run are the exception to the first point. They were added later
+to answer a mutant survivor (below), with the RTL at hand, and they check the
+minimum status age that :doc:`interface` now states.
 
 Bench structure
 ---------------
@@ -176,6 +179,13 @@ Resets run
   ``ring_clk`` edge. The compute copy holds the reset values from the
   release on, so this test must pass as well. A copy that takes the last
   configuration sent before the reset fails it.
+- Status age, after ``rst_n`` alone has cleared the status. Each of 32
+  probes offers an accepted sample and an overrun 10 cycles later, then
+  captures on the first ``ring_clk`` rise at least 80 ns after the
+  overrun's edge. The two clocks drift, so the captures fall 80 to 130 ns
+  after the overrun. No capture may count its probe's overrun, because the
+  interface puts every captured status at least 150 ns before the capture.
+  A read after 1.2 us must count all 32.
 
 Traffic run
 ~~~~~~~~~~~
@@ -322,16 +332,19 @@ Commit   Bench                           Full draw   Control     Equivalent
 c4f98f8  four runs                       24 of 30    15 of 20    2
 9db2754  four runs, noise case at 65     25 of 30    15 of 20    2
 d071063  the same bench                  25 of 30    15 of 20    2
+fd38cfd  status-age probes in resets     26 of 30    15 of 20    2
 =======  ==============================  ==========  ==========  ==========
 
-The figures for 91186ce come from the last run before this work. The other
-three come from ``signoff run signoff/maumee_brx.toml --only
+The figures for 91186ce come from the last run before this work. Those for
+c4f98f8 to d071063 come from ``signoff run signoff/maumee_brx.toml --only
 bench,coverage,mutants -j 3``, into ``build/signoff-mutants``,
 ``build/signoff-mutants2`` and ``build/signoff-final`` (the last with
-``lock`` and ``design`` too, both passing). The full draw stays one short of the 26 that
-sign-off asks for, and the same five mutants survive. Our own proofs show
-four of them equivalent at their units' outputs, which sign-off's own check
-did not decide within its time.
+``lock`` and ``design`` too, both passing). Up to d071063 the full draw
+stayed one short of the 26 that sign-off asks for, with the same five
+survivors. Our own proofs show four of them equivalent at their units'
+outputs, which sign-off's own check did not decide within its time. At
+fd38cfd (``--only mutants -j 4``, 793 s) the status-age probes catch draw
+29 in the ``resets`` run, and both draws pass.
 
 The first four-run bench let draw 30 through, bit 11 of the minimum inverted
 in the compare ``reading < latency_min``. With it the minimum follows every
@@ -340,7 +353,7 @@ happened to be its smallest. The traffic run now reads the extremes before
 the noise case and runs that case at 65 cycles a sample, so its readings lie
 384 cycles above the minimum. The mutant then fails both checks.
 
-The five survivors of the full draw and what answers each:
+The five survivors of the full draw up to d071063 and what answers each:
 
 ======  ======================================  ==========================================
 Draw    Mutant                                  Answer
@@ -356,8 +369,8 @@ Draw    Mutant                                  Answer
 27      ``brx_det_fetch``, ``burst_valid``      equivalent at the detector's outputs,
         stuck at 1 in ``busy``                  proved by ``make mutant-proof``
                                                 (detector miter)
-29      ``brx_ring``, ``status_req`` stuck at   changes ``ring_so`` within what the
-        0 while the toggle holds                interface allows, listed as a miss
+29      ``brx_ring``, ``status_req`` stuck at   caught by the status-age probes of
+        0 while the toggle holds                the ``resets`` run since fd38cfd
 ======  ======================================  ==========================================
 
 Draw 2 changes the latency monitor's cycle count only while ``hold`` is
@@ -375,13 +388,16 @@ gate). The two designs do differ inside. ``bm``, ``metric_first``,
 while the detector is idle, so the free-running copy reloads them. None of
 them is read before the next burst reloads them in both copies.
 
-Draw 29 makes the status request pulse every other cycle until the
-acknowledge returns, so the ring loads a new status on most of its edges
-instead of once per handshake. A capture then returns younger status. The
-interface bounds the age of a captured status from above (1 us) and sets no
-lower bound, so a test written from it cannot tell the two apart. Note that
-the snapshot can now change while the ring loads it, which only a
-simulation with delays or a crossing check can see.
+Draw 29 holds the status request low between toggles, so the request
+pulses while the acknowledge is low and the snapshot is taken again every
+other cycle. A capture can then return a status taken less than 150 ns
+earlier. The interface stated only the 1 us upper bound on the age up to
+d071063. It now states the 150 ns lower bound that the two-flop crossings
+give, and the ``resets`` run checks it with 32 probes. With draw 29 two of
+them fail (captures 105.6 and 129.0 ns after the overrun count it), so the
+run fails. Only those two captures fall where the mutated status is young
+enough, so a change to the bench's clock phases can let the draw through
+again. Up to d071063 this draw was listed as a miss.
 
 Two of the five control survivors are of the same kinds as draws 16 and 2.
 ``det_busy`` held in the detector's clock-gate enable opens the gate for
