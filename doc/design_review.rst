@@ -12,12 +12,12 @@ the plan added the R2 cases. Test names are runs of the top-level testbench
 Id        Severity  Failing case                                Fix                                              Covered by
 ========  ========  ==========================================  ===============================================  ==========================================
 DR1       high      The north macro row needs 2,005.6 um and    North row ``u_cor_hist`` and ``u_slot0``, south  floorplan generator's row check, flow runs
-                    the south row 2,065.6 um against a core     row ``u_pfb_dl``, ``u_fft_buf``, ``u_cor_st``
-                    of about 2,004 um.                          with port channels, interior group
-                                                                ``u_slot1``, ``u_slot2``, ``u_surv``.
-DR2       high      Back to back bursts: burst j+2 writes       Each reuse of a survivor half reverses its       ``tests/unit/det``, ``workload``
-                    survivor word t while burst j's traceback   address direction.
-                    still needs it.
+                    the south row 2,065.6 um against a core of  row ``u_pfb_dl``, ``u_fft_buf``, ``u_cor_st``
+                    about 2,004 um.                             with port channels, interior group ``u_slot1``,
+                                                                ``u_slot2``, ``u_surv``.
+DR2       high      With back-to-back bursts, burst j+2 writes  Each reuse of a survivor half reverses its       ``tests/unit/det``, ``workload``
+                    survivor word t while the traceback of      address direction.
+                    burst j still needs it.
 DR3       high      detect_cycles counted idle time between     The detector counts only cycles that step a      ``workload`` (FIGURE detect_cycles)
                     arrivals (about 144,000 with a 24-bit       burst or in which a complete burst waits.
                     spread).
@@ -26,33 +26,34 @@ DR4       high      Frame boundaries fall at offsets 0, 21 and  One shared resam
                     by about 13 us from slot to slot.           exactly D = 384 samples after its time.
 DR5       high      Peak frames carry 128 resampled samples,    At most 16 cycles per resampled sample, port     ``tests/unit/corr``, ``workload``
                     2,560 cycles at 20 each.                    loads budgeted on the peak frame.
-DR6       high      ``rpt_ready`` low for long: the slot ring   The detector and the queue drop bursts whose     ``stall``
-                    overwrites waiting bursts.                  samples are overwritten and count them. The
+DR6       high      With ``rpt_ready`` low for long, the slot   The detector and the queue drop bursts whose     ``stall``
+                    ring overwrites waiting bursts.             samples are overwritten and count them. The
                                                                 interface gives 100 bit periods (5.2 ms).
-DR7       medium    A reset of one domain alone leaves the two  Both copies agree after either reset: the ring   ``resets``, ``tests/unit/ctl``
-                    configuration copies different.             resends its held configuration, the ring reset
-                                                                clears the compute copy through its own
-                                                                synchronizer.
-DR8       medium    SRAM state read before written; BIST entry  Sweep after every reset and after BIST; BIST     ``resets``, ``traffic``, gate-level
-                    with a functional port active.              enters with every functional enable low.         simulation from random memory contents
-DR9       low       The plan misstated the cell ceiling.        No change to the limit; NSTATES is set from the  first synthesis, README
+DR7       medium    A reset of one domain alone leaves the two  Both copies agree after either reset. The ring   ``resets``, ``tests/unit/ctl``
+                    configuration copies different.             resends its held configuration, and the ring
+                                                                reset clears the compute copy through a
+                                                                separate synchronizer.
+DR8       medium    SRAM state is read before it is written,    A sweep after every reset and after BIST. BIST   ``resets``, ``traffic``, gate-level
+                    and BIST is entered with a functional port  enters with every functional enable low.         simulation from random memory contents
+                    active.
+DR9       low       The plan misstated the cell ceiling.        No change to the limit. NSTATES is set from the  first synthesis, README
                                                                 first synthesis.
-DR10      medium    The 4-bit sample's scale was open.          A full-deviation bit reads near plus or minus 6, ``tests/unit/det``, model tests
-                                                                round half up, saturate at -8 and +7.
+DR10      medium    The scale of the 4-bit sample was open.     A full-deviation bit reads near plus or minus    ``tests/unit/det``, model tests
+                                                                6. Round half up, saturate at -8 and +7.
 R2-1      high      A 64-entry queue filled at sync time drops  Descriptors enter the queue when their burst is  ``stall``
-                    bursts after 0.8 ms of back-pressure.       complete, so a slot's 64 bursts never meet the
-                                                                next slot's. 64 entries hold every burst up to
-                                                                the slot buffer's limit.
-R2-2      high      The previous burst's tail contains the      The search accepts a sync that ends between      ``noise``, model tests
-                    sync sequence and ends at bit 10 of the     bits 36 and 64 of the slot only.
-                    next slot.
+                    bursts after 0.8 ms of back-pressure.       complete, so the 64 bursts of one slot never
+                                                                meet those of the next. 64 entries hold every
+                                                                burst up to the slot buffer's limit.
+R2-2      high      The tail of the previous burst contains     The search accepts a sync that ends between      ``noise``, model tests
+                    the sync sequence and ends at bit 10 of     bits 36 and 64 of the slot only.
+                    the next slot.
 R2-3      high      Descriptors queued before a memory test     After the test the pipeline restarts as after    ``traffic``
                     produce false reports after it.             ``rst_n``. A report already on the port is
                                                                 completed first.
 R2-4      high      Windows that close together expose a        The workload has a slot whose 64 windows close   ``workload``
                     detector that waits for each traceback.     at the same instant, and the figures are the
                                                                 worst over all slots.
-R2-5      medium    An asynchronous ring reset changes held     The handshake data registers have no reset; the  ``resets``, ``tests/unit/ctl``
+R2-5      medium    An asynchronous ring reset changes held     The handshake data registers have no reset. The  ``resets``, ``tests/unit/ctl``
                     data while the compute side copies it.      copies are reloaded and sent only after the
-                                                                reset's minimum length.
+                                                                minimum length of the reset.
 ========  ========  ==========================================  ===============================================  ==========================================

@@ -27,10 +27,10 @@ north sides, which leaves room for the pins and their buffers.
 The macros take 868,589 um2.
 
 The outline was sized this way from the synthesis of the RTL at commit
-29f1c7b (749,531 um2 of cells) and is frozen since RTL freeze. Its numbers
-stand in ``flow/outline.mk``, which both the flow and ``flow/floorplan.py``
-read, so no synthesis setting can move or grow it. The floorplan check now
-holds synthesis to 53% of that core instead.
+29f1c7b (749,531 um2 of cells) and has been frozen since RTL freeze. Its
+numbers are kept in ``flow/outline.mk``, which both the flow and
+``flow/floorplan.py`` read. No synthesis setting can therefore move or grow
+it. The floorplan check now holds synthesis to 53% of that core instead.
 
 ==================  ==================  =======================
 Item                Size (um)           Note
@@ -49,7 +49,7 @@ Macros
 
 Every signal pin of the kit macros lies on the bottom edge in the R0
 orientation. R0 therefore faces the pins south and MX faces them north.
-Rotated orientations are never used, because the supply pins must stay
+Rotated orientations are not used, because the supply pins must stay
 upright on Metal4 to meet the Metal5 straps.
 
 ==============  ==========  ======  ===========================================
@@ -91,10 +91,11 @@ Every macro has a 20 um halo. Rows are cut 20 um short of each macro, and a
 hard placement blockage over the macro and its halo also keeps global
 placement out. Any two macros are at least 40 um apart, except the slot pair,
 whose blank edges face each other 2 um apart, and the north row, whose 10 um
-gap is covered by the halos. Abutted, the pair's Metal2 shapes came 0.05 um
-apart on the shared edge and the kit's deck reported M2.b there. At 1 um the
-deck reported NW.b1 (the PWell between the two macros' NWells must be at
-least 1.8 um wide), so the gap is 2 um. Over the macros only Metal5 is free for signals.
+gap is covered by the halos. With the slot pair abutted, the Metal2 shapes
+of the two macros came 0.05 um apart on the shared edge, and the kit's DRC
+deck reported M2.b there. With a 1 um gap the deck reported NW.b1 (the PWell
+between the NWells of the two macros must be at least 1.8 um wide). The gap
+is therefore 2 um. Over the macros only Metal5 is free for signals.
 
 Pins
 ----
@@ -119,21 +120,22 @@ Power grid
 
 The grid has three levels, and TopMetal2 stays empty for the chip grid.
 
-=========  =================  =========  ==========  =============================
-Layer      Use                Width      Pitch       Connects to
-=========  =================  =========  ==========  =============================
-Metal1     rails on each row  0.44 um    3.78 um     TopMetal1 (via stacks)
-Metal5     straps over SRAMs  2.0 um     30 um       SRAM Metal4 pins, TopMetal1
-TopMetal1  straps, block pins 2.2 um     75.6 um     chip TopMetal2
-=========  =================  =========  ==========  =============================
+=========  ==================  =========  ==========  =============================
+Layer      Use                 Width      Pitch       Connects to
+=========  ==================  =========  ==========  =============================
+Metal1     rails on each row   0.44 um    3.78 um     TopMetal1 (via stacks)
+Metal5     straps over SRAMs   2.0 um     30 um       SRAM Metal4 pins, TopMetal1
+TopMetal1  straps, block pins  2.2 um     75.6 um     chip TopMetal2
+=========  ==================  =========  ==========  =============================
 
-Metal5 runs parallel to the rails, so Metal5 straps over the logic would
+Metal5 runs parallel to the rails, and Metal5 straps over the logic would
 only block the rail via stacks. They are therefore placed only over the
 SRAMs, in a macro grid. Each SRAM has its supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) on upright Metal4 stripes, with ``VDD!`` only on
-the 38.8 um next to the signal pins. VDD straps lie 5 um above every 30 um
-step from the macro edge and VSS straps 20 um above it, so at least one VDD
-strap crosses ``VDD!`` and one crosses ``VDDARRAY!`` in both orientations.
+the 38.8 um next to the signal pins. VDD straps lie 5 um above each 30 um
+step from the macro edge and VSS straps 20 um above it. At least one VDD
+strap therefore crosses ``VDD!`` and one crosses ``VDDARRAY!`` in both
+orientations.
 
 The chip grid feeds the block only where its TopMetal2 straps cross our
 TopMetal1 straps. We assume one chip strap of each net every 200 um, running
@@ -145,7 +147,8 @@ into the ``[power]`` table of ``signoff/maumee_brx.toml`` for the IR drop
 analysis. The integrator must place the chip straps at these positions or
 closer.
 
-A first estimate, at 100 mW for the block (83 mA at 1.2 V, or 31 mA/mm2):
+A first estimate assumes 100 mW for the block (83 mA at 1.2 V, or
+31 mA/mm2).
 
 - A TopMetal1 strap (0.021 ohm/sq, 2.2 um wide) collects a 75.6 um wide
   strip and is fed every 200 um. Its drop is J x 75.6 x (0.021 / 2.2) x
@@ -158,17 +161,17 @@ A first estimate, at 100 mW for the block (83 mA at 1.2 V, or 31 mA/mm2):
   0.8 mV.
 
 The sum is about 1 mV per rail, against 36 mV (3% of 1.2 V). The figure
-rests on the assumed power and is only an estimate until sign-off runs its
-own analysis on the routed design with the workload's activity.
+rests on the assumed power and is only an estimate until sign-off analyses
+the routed design with the activity of the workload.
 
 Scan
 ----
 
 ``flow/scripts/scan_replace.tcl`` runs after the floorplan and before the
-grid. It rebuilds every flop as its scan twin under the same name
+grid. It rebuilds each flop as its scan equivalent under the same name
 (``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1``, and so on), because
-``swapMaster`` refuses masters with different pins. SCE goes to ``scan_en``
-at once.
+``swapMaster`` refuses masters with different pins. SCE is connected to
+``scan_en`` in the same step.
 
 ``flow/scripts/scan_stitch.tcl`` runs after the first global placement.
 It traces each flop's clock pin back through buffers and clock gates to
@@ -179,7 +182,7 @@ It traces each flop's clock pin back through buffers and clock gates to
   west to east.
 - Each strip runs up its western half and down its eastern half, so both
   ends lie near the south ports.
-- A chain never ends on the first stage of a synchronizer. Such a stage is a
+- No chain ends on the first stage of a synchronizer. Such a stage is a
   flop that samples another clock's flop directly, or a reset synchronizer
   stage that loads a constant under a port's reset.
 
@@ -205,18 +208,20 @@ The tree builder clusters the leaves by eight and puts a buffer every
 nets too. Two scripts around it change what it builds:
 
 - ``flow/scripts/pre_cts.tcl`` takes the SRAM clock pins off the clock.
-  ``flow/scripts/post_cts.tcl`` hangs each SRAM on a ``sg13g2_buf_16`` at
-  its clock pins, fed from the nearest trunk buffer whose output arrives at
-  least ``BRX_SRAM_CLOCK_ADVANCE`` (1.0 ns) plus one buffer delay ahead of
-  the mean register arrival at the slow corner. The SRAM inputs need up to
+  ``flow/scripts/post_cts.tcl`` then drives the clock pins of each SRAM from
+  a ``sg13g2_buf_16`` placed at them. The buffer is fed from the nearest
+  trunk buffer whose output arrives at least ``BRX_SRAM_CLOCK_ADVANCE``
+  (1.0 ns) plus one buffer delay ahead of the mean register arrival at the
+  slow corner. The SRAM inputs need up to
   1.05 ns of hold at slow and have about 5 ns of setup slack, while the read
   paths bind. Clocking the SRAMs early moves that time to the read paths and
   removes the SRAM hold fixes.
-- The builder hangs some registers of sparse gated branches (``clk_bist``,
-  ``clk_det``) on a leaf several hundred microns away, which gave up to
-  307 ps of clock-pin slew at typical in F1. ``post_cts.tcl`` groups every
-  register further than ``BRX_CLOCK_SINK_REACH`` (150 um) from its clock
-  driver by eights within 80 um and gives each group a ``sg13g2_buf_16``.
+- The builder connects some registers of sparse gated branches
+  (``clk_bist``, ``clk_det``) to a leaf several hundred microns away. In run
+  F1 this gave up to 307 ps of clock-pin slew at the typical corner.
+  ``post_cts.tcl`` groups each register further than
+  ``BRX_CLOCK_SINK_REACH`` (150 um) from its clock driver by eights within
+  80 um and gives each group a ``sg13g2_buf_16``.
 
 Timing is then repaired once with the tree built. Hold repair works to a
 margin of 0.05 ns, and ``repair_design`` runs again after it so that no
@@ -227,13 +232,15 @@ SRAMs at each corner, from ``flow/scripts/report_clocks.tcl``).
 Repair on the routed design
 ---------------------------
 
-``make route`` ends with ``flow/scripts/repair_routed.tcl``. A first session
-extracts the routed design and reads setup, hold, slew and capacitance from
-the timer. Only if one of them fails, a second session reads the routed
-database afresh (extraction drops the router's patches in memory), repairs
-with the extracted parasitics, moves only the cells it added or resized,
-reroutes their nets and writes ``5_route.odb`` again. It therefore runs in
-``make final`` and in ``make signoff``, and finds its targets without names.
+``make route`` ends with ``flow/scripts/repair_routed.tcl``. A first
+OpenROAD run extracts the routed design and reads setup, hold, slew and
+capacitance from the timer. Only if one of them fails, a second run reads
+the routed database again, because extraction drops the patches that the
+router holds in memory. It repairs with the extracted parasitics, moves only
+the cells that it added or resized, reroutes their nets and writes
+``5_route.odb`` again. Because it is part of ``make route``, it also runs in
+``make final`` and in ``make signoff``. It finds the cells to repair by
+query, not by name.
 
 Flow and checks
 ---------------
@@ -256,12 +263,15 @@ Target                     Result
 ``make early``             sign-off's early run on the placed database
 =========================  ==============================================================
 
-``make ci-place`` fails on a constraint query that matches nothing (the
-committed SDC is read with its queries watched), on any report of
-``check_setup``, on a macro that is not fixed, lies outside the core, is off
-the manufacturing grid, overlaps another or has a row under it, and on a
-supply pin that is not on its net, a supply grid that ``check_power_grid``
-finds open, or block supply pins off TopMetal1.
+``make ci-place`` fails on any of the following:
+
+- a constraint query that matches nothing (the committed SDC is read with
+  its queries watched),
+- any report of ``check_setup``,
+- a macro that is not fixed, lies outside the core, is off the
+  manufacturing grid, overlaps another or has a row under it,
+- a supply pin that is not on its net, a supply grid that
+  ``check_power_grid`` finds open, or block supply pins off TopMetal1.
 
 ``make check-floorplan-bad`` runs the floorplan check on a copy of the
 placed design with ``u_slot0`` turned to R180, a cell moved into its halo and
@@ -271,7 +281,8 @@ that copy.
 Status
 ------
 
-The runs that decided this floorplan and flow are recorded in ``runs/``
-(see its table). The outline, macro places, pins and grid have been
-unchanged since run X1, the first with the 2 um slot gap. The static drop with
-the 200 um feed was 0.19% on F1's layout and 0.19% on X2's (sign-off, VDD).
+The runs that decided this floorplan and flow are recorded in ``runs/``,
+which has a table of them. The outline, macro positions, pins and grid have
+been unchanged since run X1, the first with the 2 um slot gap. With the
+200 um feed, sign-off gave a static drop on VDD of 0.19% on the layout of
+run F1 and 0.19% on that of run X2.

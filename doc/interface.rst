@@ -3,9 +3,9 @@ Interface
 
 maumee-brx has four interfaces: the sample input on the west edge, the
 report output on the east edge, and the register ring, scan and SRAM BIST
-ports on the south edge. Every input is sampled by a register at the port and
-every output comes from a register. This note gives what is seen at the ports
-and in the ring registers, fully enough to verify the block from.
+ports on the south edge. Each input is sampled by a register at the port,
+and each output comes from a register. What is seen at the ports and in the
+ring registers is specified here in enough detail to verify the block.
 
 Ports
 -----
@@ -20,7 +20,7 @@ Port                Dir    Clock     Function
 ``smp_i[11:0]``     in     clk       in-phase sample, two's complement
 ``smp_q[11:0]``     in     clk       quadrature sample, two's complement
 ``smp_valid``       in     clk       sample present this cycle
-``smp_slot``        in     clk       with ``smp_valid``: this sample is the first of a slot
+``smp_slot``        in     clk       with ``smp_valid``, marks the first sample of a slot
 ``rpt_data[31:0]``  out    clk       report word
 ``rpt_valid``       out    clk       report word present
 ``rpt_last``        out    clk       last word of a report
@@ -50,8 +50,8 @@ sample as the first of a UTC slot (75 slots per second, so 21,333 or 21,334
 samples apart).
 
 A sample is accepted when at least 64 cycles have passed since the previous
-accepted sample. A sample offered earlier is an input overrun: it is dropped,
-together with its slot marker, and ``overrun_count`` is incremented. Every
+accepted sample. A sample offered earlier is an input overrun. It is dropped
+together with its slot marker, and ``overrun_count`` is incremented. Each
 accepted sample is processed, and there is no flow control on this port.
 
 Samples are not accepted while ``rst_n`` is low, for 1,024 cycles after
@@ -62,21 +62,23 @@ ignored and not counted as overruns.
 Reports out
 -----------
 
-Each detected burst gives one report of nine words: a header and the 256 burst
-bits. The port follows the usual valid/ready rules: a word is transferred on a
-rising edge of ``clk`` where ``rpt_valid`` and ``rpt_ready`` are both high.
-While ``rpt_valid`` is high and ``rpt_ready`` low, ``rpt_data`` and
-``rpt_last`` hold. ``rpt_ready`` may change in any cycle.
+Each detected burst gives one report of nine words, a header followed by the
+256 burst bits. The port follows the usual valid/ready rules. A word is
+transferred on a rising edge of ``clk`` where ``rpt_valid`` and ``rpt_ready``
+are both high. While ``rpt_valid`` is high and ``rpt_ready`` low,
+``rpt_data`` and ``rpt_last`` hold. ``rpt_ready`` may change in any cycle.
 
-=====  ==========  ===================================================================
+=====  ==========  ===========================================================================
 Word   Bits        Content
-=====  ==========  ===================================================================
+=====  ==========  ===========================================================================
 0      31:26       channel, 0 to 63 (bin k is centred at k x 25 kHz, bins 32 to 63 below 0)
-0      25:11       arrival: input samples from the slot marker to the end of the sync sequence
-0      10:5        frequency offset, signed, in the unit of the correlator section of the plan
+0      25:11       arrival, in input samples from the slot marker to the end of the sync
+                   sequence
+0      10:5        frequency offset, signed, in the unit given in the Correlator
+                   specification, section Frequency offset
 0      4:0         sync quality, the correlation peak, saturated
 1..8   31:0        burst bits 32(w-1) to 32(w-1)+31, the earliest bit in bit 31
-=====  ==========  ===================================================================
+=====  ==========  ===========================================================================
 
 ``rpt_last`` is high with word 8 only. The bits are the 256 detected channel
 bits from the first ramp-up bit of the burst, as modulated (a one is a
@@ -88,10 +90,10 @@ ascending channel order.
 
 Back-pressure. ``rpt_ready`` may stay low for up to 100 bit periods
 (5.2 ms, or 600,000 cycles) at any time without losing a report, even with
-all 64 channels bursting in every slot. This limit is set by the slot buffer:
-a burst's first samples are overwritten 128 bit periods after the burst is
-complete, and the detector takes up to 3 bit periods for the bursts ahead of
-it. The descriptor queue holds 64 completed bursts and is not the limit,
+all 64 channels bursting in every slot. This limit is set by the slot buffer.
+The first samples of a burst are overwritten 128 bit periods after the burst
+is complete, and the detector takes up to 3 bit periods for the bursts ahead
+of it. The descriptor queue holds 64 completed bursts and is not the limit,
 because a slot's bursts enter it only when they are complete, 256 bit periods
 apart from the next slot's. Beyond the limit, a burst whose samples have been
 overwritten is dropped and counted (``queue_stale_count`` while it waits in
@@ -105,13 +107,13 @@ Register ring
 The ring is a 212-bit shift register ``SR`` on ``ring_clk``. On each rising
 edge of ``ring_clk``:
 
-=============  ==========  ===============================================================
-``ring_cap``   ``ring_upd``  Action
-=============  ==========  ===============================================================
-1              x           ``SR`` takes the held configuration and the latest status
-0              1           the held configuration takes ``SR[75:0]``, then goes to ``clk``
-0              0           shift: ``SR`` becomes ``{ring_si, SR[211:1]}``
-=============  ==========  ===============================================================
+============  ============  ===============================================================
+``ring_cap``  ``ring_upd``  Action
+============  ============  ===============================================================
+1             x             ``SR`` takes the held configuration and the latest status
+0             1             the held configuration takes ``SR[75:0]``, then goes to ``clk``
+0             0             shift, ``SR`` becomes ``{ring_si, SR[211:1]}``
+============  ============  ===============================================================
 
 ``ring_so`` is ``SR[0]``. Values therefore enter and leave least significant
 bit first. Chained blocks pass ``ring_so`` to the next block's ``ring_si``.
@@ -121,8 +123,9 @@ Bits       Field                   Reset    Function
 =========  ======================  =======  ==================================================
 7:0        ``sync_threshold``      48       lowest correlation peak accepted as a sync
 71:8       ``chan_mask``           all 1    channel k is searched when bit k is set
-75:72      ``bist_inject``         0        bit 3 set: the memory test writes the wrong
-                                            background into macro ``bist_inject[2:0]``
+75:72      ``bist_inject``         0        when bit 3 is set, the memory test writes the
+                                            wrong background into macro
+                                            ``bist_inject[2:0]``
 91:76      ``overrun_count``       0        input overruns
 107:92     ``queue_drop_count``    0        bursts dropped because the descriptor queue was full
 123:108    ``queue_stale_count``   0        bursts dropped from the queue, samples overwritten
@@ -148,18 +151,19 @@ Status is sampled in the ``clk`` domain and sent to the ring continuously.
 A capture returns the status of an instant between 150 ns (three
 ``ring_clk`` periods) and 1 us before its edge, except that for up to 1 us
 after ``ring_rst_n`` rises it may return the status reset values. An event
-counted less than 150 ns before a capture is therefore never in it.
+counted less than 150 ns before a capture is therefore not included in it.
 
-The latency monitor records, for every resampler instant released to the
-correlator, the cycles from the acceptance of the input sample at that instant to its release. The stamping
-latency is the fixed 384 input samples (240 us) described in the plan.
+The latency monitor records, for each resampler instant released to the
+correlator, the cycles from the acceptance of the input sample at that
+instant to its release. The stamping latency is the fixed 384 input samples
+(240 us) given in the plan, section Sample timing.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-flop
-synchronizer in their own domain. Each must be held low for at least 200 ns
-(four ``ring_clk`` periods), so that the other domain sees it.
+Both resets are asserted asynchronously, and each is released through a
+two-flop synchronizer in its clock domain. Each must be held low for at
+least 200 ns (four ``ring_clk`` periods), so that the other domain sees it.
 
 ``rst_n`` alone resets the whole compute domain: the channelizer, front end,
 correlator, descriptor queue, detector, formatter, memory test and all status
@@ -172,7 +176,7 @@ received before the reset.
 
 ``ring_rst_n`` alone resets the ring: ``SR``, the held configuration and the
 compute copy of the configuration return to their reset values. It reaches
-the compute copy through a synchronizer of its own, within 100 ns. The
+the compute copy through a separate synchronizer, within 100 ns. The
 compute domain keeps running with the reset configuration, and no report,
 sample or status count is lost. The ring ignores ``ring_clk`` edges while
 ``ring_rst_n`` is low and the first two rising edges after it rises, and acts
@@ -181,8 +185,8 @@ from the third edge on.
 Both resets together return the whole block to its reset state.
 
 A reset that falls during a configuration transfer leaves the compute copy
-either at the reset values or at the held configuration, never at a mixture,
-and the rule above makes both copies agree after the reset.
+either at the reset values or at the held configuration, not at a mixture of
+the two. The rules above then make both copies agree after the reset.
 
 Memory test
 -----------
@@ -195,11 +199,11 @@ The test proceeds as follows.
 
 - Sample input stops. A report that has started on the port is completed,
   and no further report starts.
-- Every functional memory enable is held low, and the macros' ``BIST_EN`` is
-  raised two cycles later, as the kit's datasheet requires.
+- Each functional memory enable is held low, and ``BIST_EN`` of the macros
+  is raised two cycles later, as the kit's SRAM datasheet requires.
 - A March C- test runs on all eight macros with a solid and a checkerboard
-  background, then ``BIST_EN`` falls and, two cycles later, the compute
-  pipeline restarts as after ``rst_n``: queued descriptors, prefetched
+  background. ``BIST_EN`` then falls, and two cycles later the compute
+  pipeline restarts as after ``rst_n``. Queued descriptors, prefetched
   samples, partial bursts and reports not yet started are discarded, and the
   memories are initialized again.
 - ``bist_done`` rises, with ``bist_fail[k]`` set for each macro k that failed.

@@ -54,10 +54,10 @@ Number formats
 - The resampled frequency ``fe_freq`` is 8-bit signed, in phase units per
   channel sample (20 us). A full-deviation bit (h = 0.25, 128 phase units per
   bit period) reads about 49.
-- The slot-buffer sample is 4-bit signed (-8 to +7), one per bit period: the
-  phase increment over the bit, frequency corrected, scaled so that a
-  full-deviation bit reads near plus or minus 6. The detector's
-  expected-increment table uses the same unit.
+- The slot-buffer sample is 4-bit signed (-8 to +7), one per bit period. It
+  is the phase increment over the bit, corrected for the frequency offset and
+  scaled so that a full-deviation bit reads near plus or minus 6. The
+  expected-increment table of the detector uses the same unit.
 
 Sample timing
 -------------
@@ -68,16 +68,16 @@ makes the count N has index N - 1.
 Frame n is the channelizer's output after the sample of index 32n + 31, and
 gives channel sample n of every channel, at 50 kS/s. All 64 resamplers share
 one phase. Resampler instant j (j = 0, 1, 2, ...) lies at channel-sample
-position p(j) = 125 j / 192, so instants are 4 per bit at 76.8 kS/s, and an
+position p(j) = 125 j / 192, which gives 4 instants per bit at 76.8 kS/s. An
 instant is produced when frame floor(p(j)) + 2 has been processed. A frame
 produces one or two instants.
 
 The correlator releases instant j, for all 64 channels at once, in the cycle
 after the input count reaches R(j) = floor(125 j / 6) + 160. Instant j
 stands for the input count T(j) = R(j) - D, with D = 384, which lies at the
-centre of the prototype filter's response for that instant. The latency from
-the input sample at T(j) to the release is therefore exactly D input samples
-(240 us) for every channel and slot, whatever the phase of the frame
+centre of the prototype filter response for that instant. The latency from
+the input sample at T(j) to the release is therefore exactly D input
+samples (240 us) for all channels and slots, whatever the phase of the frame
 boundaries against the slot markers. Instant j needs frame floor(p(j)) + 2,
 which ends at input count 32 floor(p(j)) + 96 or earlier, so release comes at
 least 63 input samples (4,032 cycles) after the last sample that it needs,
@@ -86,7 +86,7 @@ against 2,048 cycles of frame processing.
 Bits and slots
 --------------
 
-Bit g of the correlator spans instants 4g to 4g + 3. Every channel has a
+Bit g of the correlator spans instants 4g to 4g + 3. Each channel has a
 timing phase (0 to 3) and writes its sample for bit g at instant 4g + phase,
 from the last four history samples. The slot-buffer entry of bit g is
 g mod 384, and ``ring_wptr`` is the entry of the bit of the instant being
@@ -101,10 +101,10 @@ bits. The window starts 4 bits early to allow early arrival, and ends late
 enough that the previous slot's burst, which may run 24 bits into this slot,
 is complete before the timing of its channel can change.
 
-A burst occupies the 256 bits from its first ramp-up bit: with its sync
-ending at bit g, bits g - 39 to g + 216. It is complete when bit g + 216 has
-been written, and its descriptor then enters the descriptor queue. Its
-report leaves after the detector has processed it.
+A burst occupies the 256 bits from its first ramp-up bit. With its sync
+ending at bit g, these are bits g - 39 to g + 216. It is complete when bit
+g + 216 has been written, and its descriptor then enters the descriptor
+queue. Its report leaves after the detector has processed it.
 
 Clocks and resets
 -----------------
@@ -126,7 +126,7 @@ formatter when they have no burst, and the memory test when idle.
 Size and NSTATES
 ----------------
 
-We counted the logic cells of every unit at the first full synthesis
+We counted the logic cells of each unit at the first full synthesis
 (hierarchical, ABC buffers removed, ``make cells``) and set ``NSTATES``
 from the count.
 
@@ -140,11 +140,13 @@ others          5,894      5,894      5,894
 total           41,651     41,951     42,650
 ==============  =========  =========  =========
 
-Every setting lies above the plan's 30,000 cells, and four states come
-nearest. Four states also lose nothing here: with BT = 0.28 the Gaussian
+Every setting lies above the estimate of 30,000 cells, and four states come
+nearest. Four states also lose nothing here. With BT = 0.28 the Gaussian
 tails of bits t - 2 and t + 2 move the phase increment over bit t by under
-0.02 of the sample's LSB, so the rounded expected-increment table depends on
-three bits only, and the fourth state bit and the survivor bit never change
-a branch metric. ``NSTATES`` is therefore 4. The correlator is the largest
-unit because its 64-entry descriptor queue is held in flops (the kit has no
-flop with an enable, so every stored bit carries a hold multiplexer).
+0.02 of the sample LSB. The rounded expected-increment table therefore
+depends on three bits only, and the fourth state bit and the survivor bit do
+not change any branch metric. ``NSTATES`` is therefore 4.
+
+The correlator is the largest unit because its 64-entry descriptor queue is
+held in flops (the kit has no flop with an enable, so every stored bit
+carries a hold multiplexer).

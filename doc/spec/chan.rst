@@ -7,9 +7,9 @@ makes one frame of 64 bins every 32 accepted samples. The front end
 (``brx_fe``, inside ``brx_chan``) turns each bin into a phase, takes the
 phase difference from frame to frame and resamples it with a cubic Lagrange
 interpolator to four samples per bit. All arithmetic below is integer and is
-reproduced exactly by the reference model (``brx.chan`` and ``brx.fe``).
+reproduced bit for bit by the reference model (``brx.chan`` and ``brx.fe``).
 
-Both units own two memories:
+The two units use two memories:
 
 - ``u_pfb_dl`` (512 x 32) holds the last 512 accepted samples.
 - ``u_fft_buf`` (256 x 32) holds the frame being transformed in words 0 to
@@ -84,9 +84,9 @@ Frame n starts when sample 32n + 31 is accepted. Branch p = 0 .. 63 sums
 
 separately for I and Q, and is requantized to 16 bits,
 v'[p] = round_sat(v[p], 11, 16). Because no branch sum exceeds 32,767 and
-the samples lie in -2,048 .. 2,047, the saturation never acts. Branches are
-read in descending p and, within a branch, in descending m, so that the
-oldest samples are read before later input overwrites them.
+the samples lie in -2,048 .. 2,047, the saturation does not act. Branches are
+read in descending p and, within a branch, in descending m. The oldest
+samples are thus read before later input overwrites them.
 
 Branch p is written to ``u_fft_buf`` word p XOR 32 for odd n and word p for
 even n, with the real part in bits 15:0 and the imaginary part in bits
@@ -217,10 +217,11 @@ Hold and clear
 
 ``hold`` makes the unit ignore samples and stops the sweep count. Memory
 requests stop from the cycle after ``hold`` rises. The request already
-registered for the first cycle is blocked by the SRAM wrappers, which see
-the same BIST session. A frame in progress when ``hold`` rises is abandoned
-and produces no further output. A memory test follows every hold with a
-clear, so we make no attempt to resume the frame.
+registered for the first cycle is blocked by the SRAM wrappers, whose
+functional ports the memory test switches off at the same time as it raises
+``hold``. A frame in progress when ``hold`` rises is abandoned and produces
+no further output. The memory test follows each hold with a clear, and we
+make no attempt to resume the frame.
 
 ``clear`` returns the unit to its state after reset, except
 ``overrun_count``, and starts the sweep again.
@@ -234,7 +235,7 @@ noise at full scale, a tone off a bin centre, three GFSK-like channels with
 a weak tone, a full-scale square wave and a tone in noise. Offers are spaced
 64 to 80 cycles with 2% early ones, and some come before the sweep ends. A
 clear pulse and a hold of 1 to 39 cycles inside the new sweep split the run
-in two. ``make`` in that folder generates the vectors into ``build/chan``
+in two. ``make`` in that directory generates the vectors into ``build/chan``
 and compares every ``fe_valid`` word, the ``in_accept`` and ``in_slot``
 counts and ``overrun_count`` with the model.
 
@@ -254,12 +255,14 @@ angle, the instant schedule, the Lagrange table, a constant offset and a
 frequency ramp read back in ``fe_freq``, saturation at both ends, and that
 the generated ROM files match the tables.
 
-Not covered yet: a hold that interrupts a frame, a hold with no clear after
-it, and ``overrun_count`` reaching 65,535. A plain ``synth -flatten`` with ABC on
-the slow IHP library gives 7,929 cells for ``brx_chan`` with ``brx_fe``
-(814 flip-flops), and 8,247 with the Kogge-Stone adder map of the flow.
-Static timing of that netlist, before any buffering or sizing, shows the
-FFT rotation into ``fbuf_wdata`` and the second CORDIC stage short by up to
-2.8 ns at the slow corner (1.5 ns with the Kogge-Stone map). Most of it is the delay of unbuffered nets with
-fanouts of 50 to 70, which placement repairs, so the figure is an estimate
+Not covered yet are a hold that interrupts a frame, a hold with no clear
+after it, and ``overrun_count`` reaching 65,535.
+
+A plain ``synth -flatten`` with ABC on the slow IHP library gives 7,929 cells
+for ``brx_chan`` with ``brx_fe`` (814 flip-flops), and 8,247 with the
+Kogge-Stone adder map of the flow. Static timing of that netlist, before any
+buffering or sizing, shows the FFT rotation into ``fbuf_wdata`` and the
+second CORDIC stage short by up to 2.8 ns at the slow corner (1.5 ns with the
+Kogge-Stone map). Most of this is the delay of unbuffered nets with fanouts
+of 50 to 70, which placement repairs. The figure is therefore an estimate,
 and the paths must be checked after placement.

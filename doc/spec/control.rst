@@ -53,8 +53,8 @@ and ``hold`` only, so no path runs from ``rpt_ready`` to the detector.
 - ``report_open`` is ``rpt_valid`` or'ed with a flag that is set when a first
   word leaves the FIFO and cleared when a last word leaves it. It is high from
   the first word of a report on the port until its last word is accepted.
-- ``busy`` is ``rpt_valid`` or a non-zero fill count. Every held word keeps
-  the clock gate open, so the gate never stops with a word under
+- ``busy`` is ``rpt_valid`` or a non-zero fill count. Any held word keeps
+  the clock gate open, and the gate does not stop while a word waits under
   back-pressure.
 
 Under ``hold`` the FIFO keeps accepting words until it is full, and only a
@@ -70,27 +70,28 @@ Register ring
 The ring shift register ``SR`` (212 bits), the held configuration (76 bits)
 and the ring copy of the status (136 bits) are clocked by ``ring_clk``. The
 compute copy of the configuration and the status snapshot are clocked by
-``clk``. ``SR`` resets to the reset values of the interface's ring table.
+``clk``. ``SR`` resets to the reset values given in the Interface
+specification, section Register ring.
 
 Two toggle handshakes with held data cross between the clocks. Each side
 sends by loading its data register and inverting its request flag. The other
 side synchronizes the request with ``brx_sync``, loads the data on the cycle
-in which the synchronized request differs from its own acknowledge flag, and
+in which the synchronized request differs from its acknowledge flag, and
 copies the request into that flag. The acknowledge goes back through another
 ``brx_sync``. The data register never changes while the receiver can be
 loading it.
 
-============================  ========  ======================================================
-Register                      Clock     Reset
-============================  ========  ======================================================
-``SR``                        ring_clk  ``ring_rst_n``, to the ring table's reset values
-held configuration            ring_clk  ``ring_rst_n``, to the configuration reset values
-configuration send register   ring_clk  none
-ring copy of status           ring_clk  ``ring_rst_n``, to the status reset values
-compute copy of configuration clk       ``rst_n``, and held at reset values while the
-                                        synchronized ``ring_rst_n`` is low
-status snapshot               clk       none
-============================  ========  ======================================================
+=============================  ========  ======================================================
+Register                       Clock     Reset
+=============================  ========  ======================================================
+``SR``                         ring_clk  ``ring_rst_n``, to the reset values of the ring table
+held configuration             ring_clk  ``ring_rst_n``, to the configuration reset values
+configuration send register    ring_clk  none
+ring copy of status            ring_clk  ``ring_rst_n``, to the status reset values
+compute copy of configuration  clk       ``rst_n``, and held at reset values while the
+                                         synchronized ``ring_rst_n`` is low
+status snapshot                clk       none
+=============================  ========  ======================================================
 
 The kit has no set flop. Every register in the table except the compute copy
 therefore holds each field xor its reset value, so that all of them reset to
@@ -99,11 +100,11 @@ the snapshot input. None of this is visible at the ports.
 
 Configuration goes from ring to ``clk`` whenever the held configuration has
 changed. A flag is set by an update, by the ring reset and while the compute
-domain is in reset, and a send starts when the flag is set, no send is in
-flight and the compute domain is out of reset. An update during a send is
+domain is in reset. A send starts when the flag is set, no send is in flight
+and the compute domain is out of reset. An update during a send is
 sent next. The compute copy is loaded two or three ``clk`` cycles after the
 request toggles. An update therefore reaches the compute copy within
-0.45 us, well inside the 1 us of the interface.
+0.45 us, well inside the 1 us that the interface allows.
 
 Status goes the other way without pause. The ``clk`` side loads the snapshot
 from the eight counters and toggles its request as soon as the previous
@@ -138,8 +139,8 @@ again after release, by which time any load started by the reset has ended:
   snapshot.
 
 A reset of the receiving side clears its acknowledge flag. The sender may take
-this as an acknowledge and send again, which the receiver sees only after
-its own reset has ended, with the data already stable.
+this as an acknowledge and send again. The receiver sees that send only
+after its reset has ended, with the data already stable.
 
 ==========================  =============================================================
 Reset                       Outcome
@@ -213,13 +214,13 @@ M4       descending  r1, w0         1,024
 M5       ascending   r0             512
 =======  ==========  =============  =============
 
-A read and the write that follows it take two cycles, so no macro ever reads
-and writes in one cycle. For ``u_surv`` the read goes to port B
+A read and the write that follows it take two cycles, so no macro reads and
+writes in the same cycle. For ``u_surv`` the read goes to port B
 (``bist_rreq``, ``bist_raddr``) and the write to port A one cycle later. All
 eight macros step through the same addresses. ``u_fft_buf`` takes part only
-while the address is below 256 and ``u_cor_st`` only while it is below 64,
-which keeps their own element order and keeps them off the aliased upper
-addresses.
+while the address is below 256 and ``u_cor_st`` only while it is below 64.
+This keeps the element order for both macros and keeps them off the aliased
+upper addresses.
 
 ``bist_pattern`` gives two bits per macro, bit 2k for the even data bits and
 bit 2k+1 for the odd data bits of macro k. For data value v (0 or 1 in the
@@ -235,7 +236,7 @@ expected even value or any odd bit from the expected odd value, and
 
 When ``cfg_bist_inject[3]`` is set at the start, every write to macro
 ``cfg_bist_inject[2:0]`` carries the inverted data while the compare keeps the
-correct value, so exactly that macro fails at its first read.
+correct value. Only that macro fails, at its first read.
 
 ``rst_n`` clears ``bist_done``, ``bist_fail``, ``session``, ``pipe_hold`` and
 ``bist_en`` at once, and a test in progress is lost. A start during a test is

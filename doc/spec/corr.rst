@@ -7,7 +7,7 @@ instant, and writes one 4-bit sample per bit into the slot buffer of every
 channel. When the sync of a burst has been found and the burst's 256 bits
 are in the slot buffer, it queues a descriptor for the detector. It also
 runs the stamping-latency monitor. All arithmetic below is integer and is
-reproduced exactly by the reference model (``brx.corr``).
+reproduced bit for bit by the reference model (``brx.corr``).
 
 The unit owns four memories and shares three of them with the detector:
 
@@ -26,7 +26,7 @@ Port                       Dir    Function
 ``clear``                  in     one-cycle pulse, return to the state after reset
 ``hold``                   in     no memory request and no state change while high
 ``in_accept``              in     one pulse per accepted input sample
-``in_slot``                in     with ``in_accept``: the sample carries a slot marker
+``in_slot``                in     with ``in_accept``, the sample carries a slot marker
 ``fe_valid``               in     resampled value present
 ``fe_chan[5:0]``           in     its channel
 ``fe_inst[6:0]``           in     its instant j mod 128
@@ -78,7 +78,7 @@ releases instant j in the first cycle after the accept that made it due in
 which the previous instant has been finished. An instant takes at most about
 650 cycles (448 history reads, up to 128 history writes, 64 one-cycle stalls
 for the state port and a 9-cycle tail), and due instants are at least 1,280
-cycles apart. Every instant is therefore released in the cycle after its
+cycles apart. Each instant is therefore released in the cycle after its
 accept.
 
 At release the unit latches for the whole instant:
@@ -102,9 +102,9 @@ modulo 2^16:
 
 A slot is 21,333 1/3 input samples and a bit 83 1/3, so the window covers a
 sync ending between bit 36 and bit 64 of the slot (instants 144 to 256). With
-markers 21,333 or 21,334 samples apart the previous slot's burst is complete
-24 bits into the slot and pushed at bit 25, before the window opens. Without
-any marker the window recurs every 65,536 input samples.
+markers 21,333 or 21,334 samples apart, the burst of the previous slot is
+complete 24 bits into the slot and is pushed at bit 25, before the window
+opens. Without any marker the window recurs every 65,536 input samples.
 
 Synchronization score
 ---------------------
@@ -153,8 +153,8 @@ after the alternating ramp-up bits, and 85 / 1024 is close to 1 / 12. One
 unit of F is 1/8 of a history LSB, 2 phase units per channel sample or
 97.7 Hz, so F spans -3.1 to +3.0 kHz. The 4-bit history limits the useful
 range. Beyond about 1.5 kHz the peaks of full-deviation bits reach the size
-penalty, and the estimate is linear to within about 10% up to 1 kHz. F is the
-descriptor's ``foff``.
+penalty, and the estimate is linear to within about 10% up to 1 kHz. F is
+sent as ``foff`` in the descriptor.
 
 Per-channel step
 ----------------
@@ -162,10 +162,11 @@ Per-channel step
 Channels are processed in ascending order. For channel c at instant j the
 unit takes, in this order:
 
-1. **Push.** If jm mod 4 = 0, the pending flag is set and
-   g = (start + 256) mod 384, the burst's last bit (start + 255) was
-   written at the previous bit. A descriptor {c, start, stamp, F, quality}
-   is pushed into the queue and the pending flag is cleared.
+1. **Push.** A burst is pushed when jm mod 4 = 0, the pending flag is set
+   and g = (start + 256) mod 384, that is, when its last bit (start + 255)
+   was written at the previous bit. A descriptor
+   {c, start, stamp, F, quality} is then pushed into the queue and the
+   pending flag is cleared.
 2. **Peak.** The sync is accepted when the instant is in the window, bit c
    of the latched mask is set, score >= threshold, and either the pending
    flag is clear or score > peak. Then phase = jm mod 4, F takes the new
@@ -180,8 +181,8 @@ unit takes, in this order:
    computed as (2 sum4 - F + 2) >> 2 before saturation.
 
 The sample is the phase increment over the bit less the offset, in the unit
-the detector expects: four history samples of a full-deviation bit sum to
-about 12, so v is about plus or minus 6. Every bit of every channel is
+that the detector expects. Four history samples of a full-deviation bit sum
+to about 12, which makes v about plus or minus 6. Each bit of each channel is
 written at least once (twice when the phase moves later within a bit), and
 bits before a sync are written at the phase then in force. A burst whose
 sync ends at bit gs occupies entries gs - 39 .. gs + 216. Its descriptor is
@@ -189,8 +190,8 @@ pushed at the first instant of bit gs + 217.
 
 quality = sat(round_half_up(peak / 4), 0, 31), 12 to 24 for accepted
 scores. A sync found again before the previous burst of the channel was
-pushed (markers much closer than a slot) must beat that burst's peak and
-then replaces it.
+pushed (markers much closer than a slot) must beat the peak of that burst,
+and then replaces it.
 
 Memory layout
 -------------
@@ -224,8 +225,8 @@ before the sweep ends.
 An instant reads seven history words per channel, newest first
 (8c + (jm / 16 - k) mod 8 for k = 0 .. 6, which cover ages 0 to 111), one
 per cycle when the port is free. A history write from the front end takes
-the port first. The last read of a channel also reads the state word. Each
-channel's result is known five cycles after its last read request, and two
+the port first. The last read of a channel also reads the state word. The
+result of a channel is known five cycles after its last read request, and two
 more pipeline stages decide the state write and the slot write, which both
 reach their macros eight cycles after that request. The state write has
 priority on ``u_cor_st``, and a channel's last read waits one cycle when
@@ -262,8 +263,8 @@ so a descriptor is offered two cycles after its push. Its age is
 (``ring_wptr`` - start) mod 384, which is 256 at the push. When the age of
 the offered head reaches 368, ``desc_valid`` is low, the head is dropped in
 that cycle and ``queue_stale_count`` is incremented. The detector then has
-at least 112 bit periods from completion before its burst's first samples
-can be overwritten.
+at least 112 bit periods from completion before the first samples of the
+burst can be overwritten.
 
 Latency monitor
 ---------------

@@ -3,7 +3,7 @@ Detector
 
 The detector (``brx_det``) decodes one burst of 256 bits at a time with a
 reduced-state Viterbi detector. It takes one trellis step per cycle, reads
-the burst's samples from the slot buffer through the correlator, keeps one
+the samples of the burst from the slot buffer through the correlator, keeps one
 word of decisions per step in ``u_surv``, traces each burst back from its best
 final state and hands a nine-word report to the formatter. Bursts follow one
 another with no gap, so 64 bursts take 16,384 steps. The reference model is
@@ -60,15 +60,17 @@ left its survivor most recently, the newest in survivor bit 0.
   (survivor(p) << (K+1)) | (p << 1) | b.
 - The branch metric is the absolute difference between the sample and the
   expected value (0 to 14). The negation uses the logarithmic-depth two's
-  complement of A Logarithmic Time Method for Two's Complementation, Section 3.
+  complement described in A Logarithmic Time Method for Two's
+  Complementation, section 3.
 - State s has predecessors p0 = s >> 1 and p1 = p0 + NSTATES/2. Candidate
   cd = (metric(pd) + branch metric) mod 2^W.
 - The decision is 1 when (c1 - c0) mod 2^W has its top bit set, so a tie keeps
   p0. The new metric is the chosen candidate, and the new survivor bits are
   ((survivor(p) << 1) | decision) on 4 - K bits.
-- W is 7 bits for 4 and 8 states and 8 bits for 16 states. A state's metric
-  never exceeds the smallest by more than 14 K, so two candidates differ by at
-  most 14 (K+1), which is below 2^(W-1). No normalization is needed.
+- W is 7 bits for 4 and 8 states and 8 bits for 16 states. The metric of a
+  state never exceeds the smallest by more than 14 K, so two candidates
+  differ by at most 14 (K+1), which is below 2^(W-1). No normalization is
+  needed.
 - At step 0 every metric and survivor bit is taken as zero.
 
 After step 255 the best state is the one with the smallest metric under the
@@ -107,14 +109,14 @@ full word and two words holding one sample each), so the trellis does not
 starve. The next descriptor is taken once the last word of the current burst
 has arrived, so reads of the next burst overlap the end of the current one.
 
-Intactness
-----------
+Stale bursts
+------------
 
 While a burst is held by the reader and not all its words have arrived, the
-start entry's age (``ring_wptr`` - start) mod 384 is checked in every cycle.
-If it is 368 or more in any such cycle, the burst is stale: it is stepped and
-traced like any other to keep the pipeline in order, but no report is made,
-and ``burst_stale_count`` is incremented once. The counter saturates at
+age of the start entry, (``ring_wptr`` - start) mod 384, is checked in every
+cycle. If it is 368 or more in any such cycle, the burst is stale. A stale
+burst is stepped and traced like any other to keep the pipeline in order, but
+no report is made, and ``burst_stale_count`` is incremented once. The counter saturates at
 65,535 and is cleared only by ``rst_n``.
 
 Survivor memory
@@ -132,10 +134,10 @@ Read                   port B, steps 255 down to 0 on consecutive cycles
 =====================  =================================================
 
 Traceback of burst j reads its half in the order in which burst j+2 writes
-it. A burst's first step waits until the traceback of the burst that last
-wrote its half has issued its first read, so every read comes at least one
-cycle before the write to the same word, and a read and a write never meet
-on one address.
+it. The first step of a burst waits until the traceback of the burst that
+last wrote its half has issued its first read. Each read therefore comes at
+least one cycle before the write to the same word, and a read and a write
+never meet on one address.
 
 Pipeline and latency
 --------------------
@@ -151,8 +153,8 @@ Traceback           256 reads, data two cycles after each request
 Report register     nine words, header first
 ==================  ======================================================
 
-The first report word is offered about NSTATES + 262 cycles after the
-burst's last step. The traceback of a burst may start on the cycle after the
+The first report word is offered about NSTATES + 262 cycles after the last
+step of the burst. The traceback of a burst may start on the cycle after the
 previous one issues its last read, so it keeps pace with the ACS. A traced
 burst waits in the bit buffer while the report register is full. Under
 back-pressure the traceback, then the ACS and the reader stop in turn, and no
@@ -183,9 +185,9 @@ Verification
 
 ``model/tests/test_det.py`` checks the table against the pulse, decoding of
 clean bursts for 4, 8 and 16 states, decoding with four low sample bits
-flipped or six samples off by 3, and that the modulo metrics decide exactly as
-wide metrics do. The unit testbench (``tests/unit/det``) compares report words
-with the model on 300 random bursts per NSTATES value, with random grant waits
+flipped or six samples off by 3, and that the modulo metrics make the same
+decisions as wide metrics. The unit testbench (``tests/unit/det``) compares
+report words with the model on 300 random bursts per NSTATES value, with random grant waits
 of up to 16 cycles, read latencies of 1 to 4 cycles, random ``out_ready``,
 random ``hold``, gated clock and the kit's two-port SRAM model. Stale bursts
 are mixed in, and a throughput run checks that the steps of back-to-back

@@ -20,8 +20,8 @@ Module      Entry                           Result
 ``top.front`` runs the channelizer and front end, and ``top.back`` the rest,
 so that cases sharing an input share the first half. The slot markers enter
 the correlator as input counts, one more than the index of the marker sample.
-The model takes every offered sample as accepted, which is what the
-testbench does by offering a sample every 71 or 72 cycles.
+The model treats every offered sample as accepted. This matches the
+testbench, which offers a sample every 71 or 72 cycles.
 
 The package also holds the signal generator (``brx.gfsk``), which is not part
 of the design. The detector takes its BT and modulation index from it.
@@ -65,10 +65,10 @@ to there.
 =============  =======  =====================================================================
 Case           Samples  Content
 =============  =======  =====================================================================
-``workload``   46,015   Slot A: all 64 channels, arrivals from 0 to 20 bits with random
-                        fractions (every timing phase occurs), offsets uniform within
-                        1 kHz, noise 2 LSB rms. Slot B: all 64 channels at 23.375 bits,
-                        so every window closes at the same sample.
+``workload``   46,015   Slot A has all 64 channels, with arrivals from 0 to 20 bits and
+                        random fractions (every timing phase occurs), offsets uniform
+                        within 1 kHz and noise 2 LSB rms. Slot B has all 64 channels at
+                        23.375 bits, so that all windows close at the same sample.
 ``edges``      24,734   Channel 3 at 0 bits (it starts on the marker), channel 17 at
                         9.3 bits and +1 kHz, channel 40 at 24 bits, channel 58 at 14.7 bits
                         and -1 kHz. Noise 2 LSB rms on every channel.
@@ -76,13 +76,13 @@ Case           Samples  Content
                         +310 Hz, with the sync sequence again in its payload, ending at
                         burst bit 140. Channel 21 carries the sync sequence alone, ending
                         10 bits after the marker, outside the search window. The lead-in
-                        is 1,600 samples. Exactly one report is expected.
+                        is 1,600 samples. A single report is expected.
 ``masked``     24,734   The ``edges`` input with ``chan_mask`` bit 17 cleared.
 =============  =======  =====================================================================
 
-Slot A arrivals stay below 20 bits, because each channel's slot A burst must
-have ended, envelope included, before its slot B burst rises 22.375 bits into
-slot B. The ``edges`` case covers the full 24 bits.
+Slot A arrivals stay below 20 bits, because the slot A burst of each channel
+must have ended, envelope included, before its slot B burst rises 22.375 bits
+into slot B. The ``edges`` case covers the full 24 bits.
 
 Each case is written by ``model/gen_cases.py`` as three files in
 ``tests/cases/<case>/``. Each file starts with the line
@@ -135,11 +135,11 @@ Test file            Checks
 ===================  ==================================================================
 ``test_gfsk.py``     A full run of ones advances the phase by h x pi per bit. The burst
                      layout, channel frequencies, marker spacing, lead-in, tail and
-                     arrival range of every case, and no clipping. A floating-point
-                     receiver of its own (mix down, 11 kHz lowpass, phase step over
+                     arrival range of every case, and no clipping. A separate
+                     floating-point receiver (mix down, 11 kHz lowpass, phase step over
                      each bit) recovers every transmitted burst without error at its
-                     nominal position and fails when one bit late. Each burst's power
-                     is in its own channel, and two bits before it the channel is at
+                     nominal position and fails when one bit late. The power of each
+                     burst is in its channel, and two bits before it the channel is at
                      least 20 dB quieter. The sample file reads back exactly.
 ``test_top.py``      For every case, through the whole unit chain: each expected burst
                      is reported exactly once and no other report leaves, the header
@@ -171,11 +171,12 @@ case files equal the model                all four
 Every payload bit (40 to 255) of every burst is reported correctly. The
 failures are all in bits 0 to 37, in 87 of 128 ``workload`` bursts, 3 of 4
 ``edges`` bursts and the ``noise`` burst. The correlator writes the samples of
-a burst's ramp-up and sync bits before it has found the sync, so they carry
-the channel's previous timing phase and frequency offset (phase 0 and offset
-0 in the first slot after reset). When the burst's own phase differs, or its
-offset is more than a few hundred hertz, the alternating ramp-up bits (about
-plus or minus 2 in the detector's unit) are lost. If those 40 samples are
-recomputed at the burst's own phase and offset from the correlator's own
-sums, every burst in every case decodes without error. Fixing the phase
-alone leaves 20 of the 64 slot A bursts wrong, fixing the offset alone 33.
+the ramp-up and sync bits of a burst before it has found the sync. These
+samples therefore carry the previous timing phase and frequency offset of the
+channel (phase 0 and offset 0 in the first slot after reset). When the phase
+of the burst differs, or its offset is more than a few hundred hertz, the
+alternating ramp-up bits (about plus or minus 2 in the unit of the detector)
+are lost. If those 40 samples are recomputed at the phase and offset of the
+burst, from the sums computed in the correlator, every burst in every case
+decodes without error. Fixing the phase alone leaves 20 of the 64 slot A
+bursts wrong. Fixing the offset alone leaves 33 wrong.
