@@ -80,12 +80,12 @@ The rows are derived as follows.
   ports.
 - North row: 784.48 + 10 + 784.48 = 1,578.96 um, plus the west halo.
   ``u_cor_hist`` sits over the centre and no port uses the north edge.
-- Interior group: the slot pair (784.48 x 382.68 um) and ``u_surv`` are
+- Interior group: the slot pair (784.48 x 384.68 um) and ``u_surv`` are
   1,227.09 um wide with their channel. Of the remaining core width, 40% lies
   east of the group for the detector and formatter, and 60% west of it for
-  the front end and correlator. This puts the centre of the group 78 um east
+  the front end and correlator. This puts the centre of the group 92 um east
   of the centre of the core. The group is centred vertically between the
-  rows, with 286 um of logic above and below it.
+  rows, with 331 um of logic above and below it.
 
 Every macro has a 20 um halo. Rows are cut 20 um short of each macro, and a
 hard placement blockage over the macro and its halo also keeps global
@@ -148,7 +148,7 @@ analysis. The integrator must place the chip straps at these positions or
 closer.
 
 A first estimate assumes 100 mW for the block (83 mA at 1.2 V, or
-31 mA/mm2).
+27 mA/mm2).
 
 - A TopMetal1 strap (0.021 ohm/sq, 2.2 um wide) collects a 75.6 um wide
   strip and is fed every 200 um. Its drop is J x 75.6 x (0.021 / 2.2) x
@@ -157,8 +157,8 @@ A first estimate assumes 100 mW for the block (83 mA at 1.2 V, or
   fed every 75.6 um. Its drop is under 0.1 mV.
 - Each rail crossing has a via stack from Via1 to TopVia1. Even with a
   single cut on each level it is 84 ohm (four 20 ohm cuts and one 4 ohm
-  cut). It carries the current of 3.78 x 75.6 um2 of logic, 9 uA, so
-  0.8 mV.
+  cut). It carries the current of 3.78 x 75.6 um2 of logic, 8 uA, so
+  0.7 mV.
 
 The sum is about 1 mV per rail, against 36 mV (3% of 1.2 V). The figure
 rests on the assumed power and is only an estimate until sign-off analyses

@@ -210,7 +210,8 @@ The test proceeds as follows.
   Both hold until the next test or ``rst_n``.
 
 The configuration and the status counters are kept. A test completes within
-40,000 cycles. ``bist_start`` is ignored while a test runs.
+40,000 cycles once the report on the port has been completed. A report held
+by a low ``rpt_ready`` delays the test by the length of the stall. ``bist_start`` is ignored while a test runs.
 
 Macro numbering for ``bist_fail`` and ``bist_inject``:
 

@@ -9,7 +9,7 @@ are in the slot buffer, it queues a descriptor for the detector. It also
 runs the stamping-latency monitor. All arithmetic below is integer and is
 reproduced bit for bit by the reference model (``brx.corr``).
 
-The unit owns four memories and shares three of them with the detector:
+The unit owns five memories and shares the three slot buffers with the detector:
 
 - ``u_cor_hist`` (512 x 64) holds the last 128 history samples of every
   channel.
