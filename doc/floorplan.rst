@@ -285,4 +285,5 @@ The runs that decided this floorplan and flow are recorded in ``runs/``,
 which has a table of them. The outline, macro positions, pins and grid have
 been unchanged since run X1, the first with the 2 um slot gap. With the
 200 um feed, sign-off gave a static drop on VDD of 0.19% on the layout of
-run F1 and 0.19% on that of run X2.
+run F1 and 0.19% on that of run X2. The signed-off layout of run S1 (commit
+fd38cfd) drops 0.20% on VDD and 0.16% on VSS with that feed.

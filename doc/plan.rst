@@ -25,6 +25,7 @@ reference model (``model/brx``) is bit-exact with the RTL.
    design_review
    verification
    spec/model
+   release
 
 Data flow
 ---------

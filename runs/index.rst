@@ -6,7 +6,7 @@ the slow corner in ``func`` with OCV and uncertainty, as the flow reports
 them at the stage reached (placement figures use estimated parasitics and
 ideal clocks). Area is the placed design area with macros, or the placed cells and
 utilization where so marked. The DRC column counts the router's markers;
-the kit's deck on F1 gave 260 NW.b1 markers (see F1).
+the kit's deck on F1 gave 260 NW.b1 markers (see F1), and on X2 and S1 none.
 
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 Run    Commit    Stage reached   WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2), util
@@ -22,16 +22,20 @@ F1     0b2440a   sign-off        +0.148    0.00       -0.063   0         0      
 E1     c5faa98   ECO, round 2    +0.141    0.00       +0.004   0         0      1,037,500 cell um2
 X1     492ad1d   GDS             -0.055    n/a        +0.106   0         0      1,024,870 cell um2
 X2     4b54a4a   sign-off        +1.086    0.00       +0.008   0         0      958,001 cell um2
+X3     ae477fa   sign-off        +0.339    0.00       +0.030   0         n/a    not recorded
+S1     fd38cfd   sign-off        +0.367    0.00       +0.021   0         0      960,119 cell um2, 59.7%
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
 test-enable fix), with the flow scripts of their time;
 their setup and hold figures are sign-off's on the extracted layout.
 X1 gives the flow's final report on its merged constraints (X1 was not
-signed off), X2 sign-off's figures without the function checks; its DRC
-count is the kit's deck.
+signed off), X2 and X3 sign-off's figures without the function checks; X2's
+DRC count is the kit's deck, which X3 did not run. S1 is the clean
+``make signoff`` that ended in SIGNOFF PASS; its DRC count is the kit's deck
+and its hold figure the worst of hold and removal over both modes.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
 :doc:`r2_r3_stopped`, :doc:`r3b_routed`, :doc:`f1_signoff`, :doc:`e1_eco`,
-:doc:`x1_x2_clock_tree`.
+:doc:`x1_x2_clock_tree`, :doc:`x3_sram_tap`, :doc:`s1_signoff`.
