@@ -9,10 +9,10 @@ has no pins. Signals use Metal1 to Metal5, the block's supply grid ends on
 TopMetal1 and TopMetal2 is left to the chip.
 
 The behaviour at the ports is specified in :doc:`interface`, and the
-floorplan and grid in :doc:`floorplan`. Figures marked F1 come from the F1
-layout (layout of commit 0b2440a, final stage), the last full rebuild. That
-layout is not signed off (see the Status section of the README), so the
-views will be made again from the signed-off run.
+floorplan and grid in :doc:`floorplan`. Figures marked S1 come from the S1
+layout (layout of commit fd38cfd, final stage), the clean rebuild from which
+the views below were written. The Status section of the README gives the
+sign-off state of the layout.
 
 Views
 -----
@@ -61,10 +61,10 @@ The platform's extraction rules (``rcx_patterns.rules``, and an identical
 copy under another name) hold one nominal corner, and its ``setRC.tcl``
 gives one set of layer and via values, with no corners either. We therefore extract once with OpenRCX
 and those rules (via resistance from ``setRC.tcl``), as the flow does for its
-``6_final.spef``. The typical SPEF is that extraction, and on F1 it equals
-the flow's file apart from its date. The slow and fast SPEF scale every
-ground and coupling capacitance by 1.12 and 0.88, which are the max and min
-RC corners that sign-off uses with these rules. Resistance stays nominal in
+``6_final.spef``. The typical SPEF is that extraction, and on S1 (layout of
+commit fd38cfd) it equals the flow's file apart from its date. The slow and
+fast SPEF scale every ground and coupling capacitance by 1.12 and 0.88,
+which are the max and min RC corners that sign-off uses with these rules. Resistance stays nominal in
 all three.
 
 Timing models
@@ -90,9 +90,10 @@ They leave out the following, which the chip must add on its side:
 - the chip's driver at each input. The constraints set no driving cell,
   because the model would otherwise count the driver's delay into every arc
   through the clock port. The tree is timed from an ideal edge at ``clk`` and
-  ``ring_clk``. With the ``sg13g2_buf_4`` that sign-off assumes, F1's
-  ``clk`` insertion is 0.17 to 0.19, 0.09 to 0.10 and 0.05 to 0.06 ns
-  longer at slow, typical and fast (driver included).
+  ``ring_clk``. With the ``sg13g2_buf_4`` that sign-off assumes and the
+  derates of the functional constraints, the ``clk`` insertion of S1
+  (layout of commit fd38cfd) is 0.18 to 0.20, 0.10 to 0.11 and 0.05 to
+  0.06 ns longer at slow, typical and fast (driver included).
 - scan shift. ``scan_en`` and ``test_mode`` are held low, so the models have
   no arc from either and no shift timing. Shift is covered by its SDC.
 
@@ -103,12 +104,12 @@ corner. Every port is registered, so no SRAM arc reaches a port.
 Corner  ``clk`` insertion   ``ring_clk``        ``clk`` pin   ``ring_clk`` pin
         min / max (ns)      min / max (ns)      (fF)          (fF)
 ======  ==================  ==================  ============  ===============
-slow    2.16 / 2.79         1.15 / 1.43         93.2          112.3
-typ     1.42 / 1.84         0.76 / 0.96         86.0          103.1
-fast    1.00 / 1.32         0.54 / 0.69         79.1          94.1
+slow    0.86 / 2.54         1.31 / 1.50         99.4          104.4
+typ     0.58 / 1.73         0.87 / 1.01         91.6          96.1
+fast    0.42 / 1.25         0.62 / 0.73         84.0          87.9
 ======  ==================  ==================  ============  ===============
 
-Rising edges, F1 (layout of commit 0b2440a).
+Rising edges, S1 (layout of commit fd38cfd).
 
 Constraints
 ~~~~~~~~~~~
@@ -124,15 +125,19 @@ The hand-off files therefore keep the clocks ideal, which stands for a chip
 tree balanced to the block's insertion delay. With propagated clocks, the
 insertion delay above must be added to the reference edge, or every
 output looks about one insertion delay late and every input hold about one
-insertion delay short. On F1 at the slow corner, with the slow SPEF, both
-files time clean with ideal clocks.
+insertion delay short.
 
-=====  ==========  ==========
-Mode   Setup (ns)  Hold (ns)
-=====  ==========  ==========
-func   +0.64       +0.33
-shift  +20.1       +0.32
-=====  ==========  ==========
+We timed S1 (layout of commit fd38cfd) with each file in its own OpenSTA
+run, at the slow corner with the slow SPEF and ideal clocks. Setup is met in
+both modes. Hold is missed at 202 SRAM input pins (address, data, bit mask
+and BIST data), the same pins in both modes.
+
+=====  ==========  ==========  ======================
+Mode   Setup (ns)  Hold (ns)   Hold endpoints missed
+=====  ==========  ==========  ======================
+func   +0.53       -0.65       202
+shift  +21.5       -0.65       202
+=====  ==========  ==========  ======================
 
 Pins
 ----
@@ -140,14 +145,14 @@ Pins
 Signal pins sit on the die edge. Bits of a bus are not in index order,
 because the pin placer spreads each group over its region, and the LEF gives
 the position of every bit. Positions are pin centres in die coordinates from
-the lower left corner, F1 (layout of commit 0b2440a).
+the lower left corner, S1 (layout of commit fd38cfd).
 
 =====  =========  ===================================================  ========================  =================
 Edge   Layer      Ports                                                Span (um)                 Pin shape (um)
 =====  =========  ===================================================  ========================  =================
-west   Metal3     ``smp_i[11:0]``, ``smp_q[11:0]``, ``smp_valid``,     y = 223.02 to 264.18      0.72 x 0.20
+west   Metal3     ``smp_i[11:0]``, ``smp_q[11:0]``, ``smp_valid``,     y = 223.02 to 302.82      0.72 x 0.20
                   ``smp_slot``
-east   Metal3     ``rpt_data[31:0]``, ``rpt_valid``, ``rpt_last``,     y = 1094.10 to 1215.90    0.72 x 0.20
+east   Metal3     ``rpt_data[31:0]``, ``rpt_valid``, ``rpt_last``,     y = 1102.50 to 1220.94    0.72 x 0.20
                   ``rpt_ready``
 south  Metal2     group A (below)                                      x = 426.72 to 466.08      0.20 x 0.72
 south  Metal2     group B (below)                                      x = 883.68 to 923.04      0.20 x 0.72
@@ -286,7 +291,7 @@ Chain  Flops   Clock
 7      513     ``ring_clk``
 =====  ======  ============
 
-F1 (layout of commit 0b2440a), 7,383 flops in all.
+S1 (layout of commit fd38cfd), 7,383 flops in all.
 
 Shift needs ``scan_en`` and ``test_mode`` high and both clocks at 40 ns.
 ``test_mode`` also opens every clock gate and puts the resets under port
