@@ -109,7 +109,8 @@ typ     0.58 / 1.73         0.87 / 1.01         91.6          96.1
 fast    0.42 / 1.25         0.62 / 0.73         84.0          87.9
 ======  ==================  ==================  ============  ===============
 
-Rising edges, S1 (layout of commit fd38cfd).
+Rising edges, S1 (layout of commit fd38cfd). The minimum ``clk`` insertion
+is at an SRAM clock pin, which the tree clocks ahead of the registers.
 
 Constraints
 ~~~~~~~~~~~
@@ -130,7 +131,13 @@ insertion delay short.
 We timed S1 (layout of commit fd38cfd) with each file in its own OpenSTA
 run, at the slow corner with the slow SPEF and ideal clocks. Setup is met in
 both modes. Hold is missed at 202 SRAM input pins (address, data, bit mask
-and BIST data), the same pins in both modes.
+and BIST data), the same pins in both modes. These misses are not real. The
+block's tree clocks the SRAMs about 1 ns ahead of the registers that feed
+them, because the SRAM inputs need up to 1.05 ns of hold at slow (see the
+floorplan notes, section Clock tree). Ideal clocks remove that advance. Any
+timing of the block's inside must therefore use propagated clocks and the
+block's own tree, as sign-off does, and sign-off's hold slack at slow is
++0.221 ns in S1.
 
 =====  ==========  ==========  ======================
 Mode   Setup (ns)  Hold (ns)   Hold endpoints missed
@@ -206,7 +213,8 @@ drop to the crossings adds to it.
 =================================================  =======  =====================================
 Figure                                             Limit    Result
 =================================================  =======  =====================================
-Static IR drop, VDD and VSS, fed at the crossings  3%       to be filled from the signed-off run
+Static IR drop, VDD and VSS, fed at the crossings  3%       VDD 0.202%, VSS 0.162%, S1 (layout
+                                                            of commit fd38cfd)
 =================================================  =======  =====================================
 
 Clocks and resets
@@ -328,12 +336,17 @@ Keep-outs
 Open items
 ----------
 
+The layout of S1 is signed off (``SIGNOFF PASS``, with nothing pending).
+These items remain for the chip:
+
 =====================================================  ============================================
 Item                                                   Status
 =====================================================  ============================================
-Views from the signed-off layout                       the views above come from F1, which misses
-                                                       hold by 63 ps and has 260 NW.b1 markers
-                                                       (README, section Status)
-Static IR drop at the 200 um crossings                 to be filled from the signed-off run
-Further items                                          to be filled from the signed-off run
+Timing of the views at chip level                      not run here
+Density fill                                           none in the GDS, so the chip's fill must
+                                                       cover the block
+Fast SRAM views                                        characterized at -55 C, the fast standard
+                                                       cells at -40 C
+Stricter antenna deck for IHP blocks                   not run (sign-off's antenna check and the
+                                                       kit's deck pass)
 =====================================================  ============================================
