@@ -105,6 +105,20 @@ shift through all eight chains, the four-state reset simulation, the three
 survivor proofs, the final clock report and the view check, each with its
 damaged-input counterpart rejected.
 
+Release run
+-----------
+
+``signoff run signoff/maumee_brx.toml --release --out
+build/signoff-release`` on the same build, right after S1::
+
+    SIGNOFF PASS maumee_brx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    record   20 of 20 items passed (figures within 2% of runs/signoff.csv)
+    drc      ran 590 KLayout rules, 0 markers
+             note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+S1's own sign-off run had run all 862 rules with no marker. Density was
+checked in neither run, because the GDS has no fill.
+
 Not checked here: the kit's stricter antenna deck described for IHP
 (sign-off's ``antenna`` check and the kit's deck passed), and any timing of
 the views at the chip level.

@@ -12,7 +12,9 @@ slow corner) with eight kit SRAMs on a die of 2163.84 x 1451.52 um.
 
 Release 1.0 is commit fd38cfd ([doc/release.rst](doc/release.rst)).
 Run S1, one `make signoff` from a clean checkout of that commit, ended in
-`SIGNOFF PASS`.
+`SIGNOFF PASS`, and `signoff run signoff/maumee_brx.toml --release` on the
+same build ended in `SIGNOFF PASS` under the release bars. The design is
+signed off.
 
 ## Targets and results
 
