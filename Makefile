@@ -238,3 +238,11 @@ views-check:
 # every damaged view is rejected.
 views-bad:
 	$(VIEWS_CHECK) --damage --expect-fail
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck with diodes credited only below the summed metal.
+# It is not part of sign-off, and it fails on the S1 layout (two SRAM
+# address nets over the ratio of 200), which stands as an open item.
+.PHONY: antenna-strict
+antenna-strict:
+	bash scripts/antenna_strict.sh $(FINAL_GDS)

@@ -347,6 +347,8 @@ Density fill                                           none in the GDS, so the c
                                                        cover the block
 Fast SRAM views                                        characterized at -55 C, the fast standard
                                                        cells at -40 C
-Stricter antenna deck for IHP blocks                   not run (sign-off's antenna check and the
-                                                       kit's deck pass)
+Stricter antenna deck (``make antenna-strict``)        two SRAM address nets over the ratio of 200
+                                                       (220.2 and 260.9), S1 (layout of commit
+                                                       fd38cfd). Sign-off's antenna check and the
+                                                       kit's deck pass both.
 =====================================================  ============================================
