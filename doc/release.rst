@@ -13,8 +13,8 @@ PASS too::
 
     SIGNOFF PASS maumee_brx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Under the release bars the record check compared the run's 20 main figures
-with ``runs/signoff.csv`` (renewed by S1) and passed. Sign-off left out the
+Under the release bars the record check compared the run's 18 main figures
+with ``runs/signoff.csv`` (renewed by S1) and passed all 20 of its items. Sign-off left out the
 kit's extra DRC rules in the release run because the design has over 10,000
 cells (590 rules ran, no marker). The run of S1 ran all 862 rules, also with
 no marker. Neither run checked density, because the GDS has no fill.
