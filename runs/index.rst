@@ -30,6 +30,8 @@ S2     829fb51   sign-off        +0.356    0.00       +0.052   0         n/a    
 S3     45c7114   detailed route  n/a       n/a        n/a      0         n/a    stopped, fanout 32
 S4     2de30bc   sign-off        +0.606    0.00       +0.059   0         0      961,124 cell um2, 59.7%
 T4     1df1c0c   routed repair   n/a       n/a        +0.053   0         0      capacitance clean
+S5     bf204ba   sign-off        +0.606    0.00       +0.059   0         0      961,126 cell um2, 59.7%
+S6     79ecd9e   sign-off        +0.606    0.00       +0.059   0         0      961,126 cell um2, 59.7%
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -42,12 +44,14 @@ DRC count is the kit's deck, which X3 did not run. S1 is the clean
 and its hold figure the worst of hold and removal over both modes.
 T1, T2 and T4 give the routed repair stage's own extraction before its
 repair (T4: after, where its setup figure is a path that sign-off holds
-constant). S2 and S4 give sign-off's figures; S2's DRC run was stopped, and
-S4 failed one capacitance pin (345.2 fF of 300).
+constant). S2, S4, S5 and S6 give sign-off's figures; S2's DRC run was
+stopped, S4 failed one capacitance pin (345.2 fF of 300), and S5 failed
+only on the pending row of that pin. S6 is release 1.1: SIGNOFF PASS, and
+SIGNOFF PASS in the release run on its build.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
 :doc:`r2_r3_stopped`, :doc:`r3b_routed`, :doc:`f1_signoff`, :doc:`e1_eco`,
 :doc:`x1_x2_clock_tree`, :doc:`x3_sram_tap`, :doc:`s1_signoff`,
 :doc:`t1_t2_antenna_port_buffers`, :doc:`s2_port_skew`, :doc:`s4_signoff`
-(with S3), :doc:`t4_capacitance`.
+(with S3), :doc:`t4_capacitance`, :doc:`s5_s6_signoff`.
