@@ -9,9 +9,11 @@ has no pins. Signals use Metal1 to Metal5, the block's supply grid ends on
 TopMetal1 and TopMetal2 is left to the chip.
 
 The behaviour at the ports is specified in :doc:`interface`, and the
-floorplan and grid in :doc:`floorplan`. Figures marked S4 come from run S4,
-layout of commit 2de30bc (final stage). S4 is one ``make signoff`` from a
-clean checkout of that commit, and its ``make views`` wrote the views below.
+floorplan and grid in :doc:`floorplan`. Figures marked S6 come from run S6,
+layout of commit 79ecd9e (final stage), which is release 1.1. S6 is one
+``make signoff`` from a clean checkout of that commit, and its ``make
+views`` wrote the views below. S6's databases equal S4's (commit 2de30bc)
+up to the routed repair stage, which in S6 also upsized one buffer.
 The Status section of the README gives the sign-off state of the layout.
 
 Views
@@ -60,7 +62,7 @@ fast    ``sg13g2_stdcell_fast_1p32V_m40C``    ``*_fast_1p32V_m55C``           no
 
 The netlist is written from the final database without its fill cells or
 supplies (``make views-netlist``). Unlike the flow's own final netlist, it
-keeps the antenna diodes (105 ``sg13g2_antennanp`` in S4), because the SPEF
+keeps the antenna diodes (105 ``sg13g2_antennanp`` in S6), because the SPEF
 names their pins and a reader drops the RC elements that end on a missing
 pin. The flow's antenna repair leaves every net 10% under the ratio limits
 of the LEF files. Note that the kit's fast SRAM views are characterized at
@@ -74,7 +76,7 @@ copy under another name) hold one nominal corner, and its ``setRC.tcl``
 gives one set of layer and via values, with no corners either. We therefore
 extract once with OpenRCX and those rules (via resistance from
 ``setRC.tcl``), as the flow does for its ``6_final.spef``. The typical SPEF
-is that extraction, and in S4 it equals the flow's file apart from its date.
+is that extraction, and in S6 it equals the flow's file apart from its date.
 The slow and fast SPEF scale every ground and coupling capacitance by 1.12
 and 0.88, which are the max and min RC corners that sign-off uses with these
 rules. Resistance stays nominal in all three.
@@ -106,8 +108,8 @@ The models leave out the following, which the chip must add on its side:
   because the model would otherwise count the driver's delay into every arc
   through the clock port. The tree is timed from an ideal edge at ``clk``
   and ``ring_clk``. With the ``sg13g2_buf_4`` that sign-off assumes and the
-  derates of the functional constraints, the ``clk`` insertion of S4 is
-  0.188 to 0.210, 0.102 to 0.114 and 0.055 to 0.061 ns longer at slow,
+  derates of the functional constraints, the ``clk`` insertion of S6 is
+  0.188 to 0.210, 0.102 to 0.115 and 0.055 to 0.061 ns longer at slow,
   typical and fast than from an ideal edge.
 - scan shift. ``scan_en`` and ``test_mode`` are held low, so the models have
   no arc from either and no shift timing. Shift is covered by its SDC.
@@ -125,7 +127,7 @@ typ     0.57 / 1.71         0.79 / 1.04         96.2          98.0
 fast    0.42 / 1.25         0.57 / 0.76         88.0          89.6
 ======  ==================  ==================  ============  ===============
 
-Rising edges, from the S4 models. The minimum ``clk`` insertion is at an
+Rising edges, from the S6 models. The minimum ``clk`` insertion is at an
 SRAM clock pin, which the tree clocks ahead of the registers.
 
 Check values
@@ -151,7 +153,7 @@ transitions set on the port, the worst slack gives the value:
 - hold value = - hold slack.
 
 The seven transitions are 0.01, 0.03, 0.08, 0.2, 0.5, 1.0 and 2.0 ns. On the
-S4 netlist, an ``sg13g2_buf_4`` at fast and an ``sg13g2_buf_1`` at slow give
+S6 netlist, an ``sg13g2_buf_4`` at fast and an ``sg13g2_buf_1`` at slow give
 0.011 and 0.342 ns at the block's data inputs, well inside that range.
 Because the resets' exceptions ignore clock latency, their values hold the
 path from the port and the recovery time, without the clock insertion. The
@@ -189,7 +191,7 @@ parasitics, and some are large (0.22 pF on ``bist_fail[7]`` at slow). The
 check therefore rewrites the 97 port nets of the block's SPEF as chip nets
 and reads them as a second file.
 
-In S4, ``make views`` ran the check on the views it had just written, with
+In S6, ``make views`` ran the check on the views it had just written, with
 the hand-off netlist from ``make views-netlist``, the three models rewritten
 by ``make views-model-checks`` and the functional hand-off SDC file of each
 corner, which also gave the check values. The largest difference was 12 ps
@@ -226,7 +228,7 @@ only a lumped capacitance, so the chip's ``sg13g2_buf_4`` saw the whole net
 on the model but a smaller effective load behind the net's resistance on the
 netlist, and the model was 0.118 ns pessimistic for setup and 0.095 ns
 optimistic for hold at slow. The placement now moves each input port's
-buffer to the core edge beside its pin before the placement repair. In S4
+buffer to the core edge beside its pin before the placement repair. In S6
 the first cell of every data input lies within 61 um of its pin on the west
 and east edges, and 101 to 189 um from it on the south edge, where the rows
 near the pins are taken by SRAM halos. The largest data input net is
@@ -279,7 +281,7 @@ typ     1.589             0.151             1.047                  0.100
 fast    1.102             0.105             0.732                  0.070
 ======  ================  ================  =====================  =====================
 
-S4, from the generated files. Both modes use the same latencies. At slow,
+S6, from the generated files. Both modes use the same latencies. At slow,
 for example, the functional ``rst_n`` bound is 6.221 ns (8.695 - 2.474).
 
 ``make views`` times the final database with each corner's libraries and
@@ -294,7 +296,7 @@ no expected offset: every port must match the flow within 10 ps.
 file by 0.5 ns and passes only if the comparison rejects all 26 sample
 ports.
 
-In S4 no port of the six files differed from the flow by more than 0.001 ns,
+In S6 no port of the six files differed from the flow by more than 0.001 ns,
 and ``make views-bad`` rejected the damaged budget at all 26 sample ports.
 The worst slacks at the block's registers and outputs with the hand-off
 files are:
@@ -303,15 +305,15 @@ files are:
 Corner  Mode   Setup (ns)  Hold (ns)  Recovery (ns)   Removal (ns)   Output setup    Output hold
                                                                      (ns)            (ns)
 ======  =====  ==========  =========  ==============  =============  ==============  =============
-slow    func   +0.606      +0.223     +4.921          +1.511         +2.210          +0.539
-slow    shift  +21.040     +0.223     +23.612         +0.522         +27.862         +0.539
-typ     func   +2.118      +0.125     +6.304          +0.869         +2.926          +0.303
-typ     shift  +24.554     +0.125     +26.084         +0.248         +28.579         +0.303
+slow    func   +0.606      +0.223     +4.921          +1.511         +2.211          +0.539
+slow    shift  +21.038     +0.223     +23.612         +0.522         +27.863         +0.539
+typ     func   +2.118      +0.125     +6.304          +0.869         +2.927          +0.303
+typ     shift  +24.553     +0.125     +26.084         +0.248         +28.580         +0.303
 fast    func   +2.851      +0.059     +7.038          +0.521         +3.306          +0.174
 fast    shift  +26.539     +0.059     +27.492         +0.100         +28.958         +0.174
 ======  =====  ==========  =========  ==============  =============  ==============  =============
 
-Every figure is within 2 ps of sign-off's for S4. The SRAM inputs meet hold,
+Every figure is within 1 ps of sign-off's for S6. The SRAM inputs meet hold,
 because the tree's advance of the SRAM clocks is timed as built.
 
 Pins
@@ -320,7 +322,7 @@ Pins
 Signal pins sit on the die edge. Bits of a bus are not in index order,
 because the pin placer spreads each group over its region, and the LEF gives
 the position of every bit. Positions are pin centres in die coordinates from
-the lower left corner, S4, layout of commit 2de30bc.
+the lower left corner, S6, layout of commit 79ecd9e.
 
 =====  =========  ===================================================  ========================  =================
 Edge   Layer      Ports                                                Span (um)                 Pin shape (um)
@@ -381,8 +383,8 @@ drop to the crossings adds to it.
 =================================================  =======  =====================================
 Figure                                             Limit    Result
 =================================================  =======  =====================================
-Static IR drop, VDD and VSS, fed at the crossings  3%       VDD 0.205%, VSS 0.150%, S4, layout
-                                                            of commit 2de30bc
+Static IR drop, VDD and VSS, fed at the crossings  3%       VDD 0.205%, VSS 0.150%, S6, layout
+                                                            of commit 79ecd9e
 =================================================  =======  =====================================
 
 Clocks and resets
@@ -468,7 +470,7 @@ Chain  Flops   Clock
 7      513     ``ring_clk``
 =====  ======  ============
 
-S4, layout of commit 2de30bc, 7,383 flops in all.
+S6, layout of commit 79ecd9e, 7,383 flops in all.
 
 Shift needs ``scan_en`` and ``test_mode`` high and both clocks at 40 ns.
 ``test_mode`` also opens every clock gate and puts the resets under port
@@ -505,20 +507,16 @@ Keep-outs
 Open items
 ----------
 
-S4 did not end in ``SIGNOFF PASS``. Sign-off failed only on capacitance, in
-its electrical class. The failing pin is the output of ``place29426``, an
-``sg13g2_buf_1`` inside the block whose net reaches no port. Every other
-sign-off check and every own check passed, the port skew of ``clk``, DRC and
-the view checks included. These items remain open:
+S6 ended in ``SIGNOFF PASS`` with nothing pending and every own check
+passing, and ``signoff run signoff/maumee_brx.toml --release`` on its build
+ended in ``SIGNOFF PASS`` too. The capacitance pin that S4 failed
+(``place29426/X``, 345.2 fF at slow) is upsized by the routed repair stage,
+and the worst pin in S6 is 289.3 fF at slow against 300 fF. These items
+remain for the chip:
 
 =====================================================  ============================================
 Item                                                   Status
 =====================================================  ============================================
-Capacitance at ``place29426/X``                        345.2 fF at slow and 311.6 fF at typical
-                                                       against the Liberty limit of 300 fF,
-                                                       278 fF at fast, S4. The routed repair
-                                                       stage now upsizes such a driver (commit
-                                                       1df1c0c, run T4), not yet in a full run.
 Density fill                                           none in the GDS, so the chip's fill must
                                                        cover the block
 Fast SRAM views                                        characterized at -55 C, the fast standard

@@ -1,24 +1,35 @@
 Releases
 ========
 
-Release 1.1 (not signed off)
-----------------------------
+Release 1.1
+-----------
 
-The candidate for release 1.1 of maumee-brx is the flat hard macro built
-from commit 2de30bc. Its RTL is still the content frozen at commit 29f1c7b.
-The layout, the views and every figure below come from run S4, one ``make
-signoff`` from a clean checkout of that commit. It is not signed off, and
-release 1.0 remains the last signed-off release.
+Release 1.1 of maumee-brx is the flat hard macro built from commit
+79ecd9e. Its RTL is still the content frozen at commit 29f1c7b. The
+layout, the views and every figure below come from run S6, one ``make
+signoff`` from a clean checkout of that commit with ``signoff/pending``
+empty, followed by ``signoff run signoff/maumee_brx.toml --release`` on the
+same build.
 
-S4 failed one of sign-off's classes, on one pin::
+``make signoff`` ended in SIGNOFF PASS, and every own check passed with its
+damaged-input counterpart rejected. The release run ended in SIGNOFF PASS
+too::
 
-    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place29426/X 345.2 fF (at most 300)
-    SIGNOFF FAIL maumee_brx (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS maumee_brx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS maumee_brx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The release run (``signoff run signoff/maumee_brx.toml --release``) was
-therefore not started. The routed repair stage now upsizes a driver that
-stays over its capacitance limit (commit 1df1c0c). On S4's routed database
-it removed the miss (run T4), but no ``make signoff`` has been run with it.
+The first line is S6's, the second the release run's. Under the release
+bars the record check compared the run's 18 main figures with
+``runs/signoff.csv`` (renewed by S6) and passed all 20 of its items. The
+release run left out the kit's extra DRC rules because the design has over
+10,000 cells (590 rules ran, no marker). S6 ran all 862 rules, also with
+no marker. Neither run checked density, because the GDS has no fill.
+
+The candidate before it, run S4 at commit 2de30bc, failed one capacitance
+pin (``place29426/X``, 345.2 fF against 300 at slow). Run S5 at commit
+bf204ba, with the change to the routed repair stage below, had no
+capacitance miss and failed only on the pending row that named it. That
+row was removed in 79ecd9e, and S6 wrote the same databases as S5.
 
 What changed since 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -26,7 +37,7 @@ What changed since 1.0
 - Antenna repair keeps a ratio margin of 10% after global routing, after
   detailed routing and in the routed repair stage, against the ratios of the
   kit's cell and SRAM LEF files. On 1.0's layout the margin added no diode
-  (run T1). S4 has 105 antenna diodes, against 109 in 1.0. The
+  (run T1). S6 has 105 antenna diodes, against 109 in 1.0. The
   script that ran an edited copy of the kit's antenna deck is gone.
 - Each input port's buffer sits at the core edge beside its pin, so that no
   port net is long (``ring_upd`` had 0.318 pF of port net in 1.0).
@@ -47,6 +58,10 @@ What changed since 1.0
 - The bench has a fifth run (``short``) and 128 status-age probes, and four
   more mutant survivors are proved equivalent by our own proofs.
 - The plan's size estimate is corrected to 40,000 logic cells.
+- The routed repair stage upsizes a driver that is still over its
+  capacitance limit after ``repair_design`` to the next cell of its family.
+  In S6 it upsized ``place29426`` to ``sg13g2_buf_2``, and the worst pin is
+  289.3 fF at slow.
 - The flow and check scripts were reworded, with no change of function.
 
 Release 1.0 stays buildable from commit fd38cfd.
@@ -77,17 +92,17 @@ budgets, scan, memory test and keep-outs, and what each view covers.
 Figures
 ~~~~~~~
 
-All figures are from run S4 (commit 2de30bc, ``make signoff``), at the
+All figures are from run S6 (commit 79ecd9e, ``make signoff``), at the
 slow corner (1.08 V, 125 C) unless stated.
 
 =============================================  ======================  ==========================
-Figure                                         Limit                   S4
+Figure                                         Limit                   S6
 =============================================  ======================  ==========================
 Setup slack, ``clk`` at 8.695 ns               0 ns                    +0.606 ns
 Hold and removal slack, every corner and mode  0 ns                    +0.059 ns (hold, fast)
 Clock-pin slew, typical                        150 ps                  88 ps
-Port skew of ``clk``                           0.5 ns                  0.210 ns
-Capacitance, worst pin                         300 fF                  345.2 fF, FAIL
+Port skew of ``clk``                           0.5 ns                  0.209 ns
+Capacitance, worst pin                         300 fF                  289.3 fF
 Static IR drop, VDD and VSS                    3%                      0.205% and 0.150%
 Power, sustained workload, typical             none                    64.7 mW
 DRC (kit deck), LVS, routing, antenna          clean                   clean
@@ -99,26 +114,26 @@ Stamping latency spread                        625 ns                  0 ns
 Detector cycles for 64 bursts                  16,384                  16,384
 Line and branch coverage                       90%                     99.8% and 99.4%
 Mutants caught, full and control draw          26 of 30, 14 of 20      26 of 30, 16 of 20
-Bench, processor time of the five runs         40 s                    34.0 s
+Bench, processor time of the five runs         40 s                    36.6 s
 =============================================  ======================  ==========================
 
 The bench passes on the RTL and, in gate-level simulation, on the
 synthesized and final netlists from three random starts and all ones. The
-run records of S4 and T4 in ``runs/`` have the run's report lines.
+run record of S5 and S6 in ``runs/`` has the runs' report lines, and
+those of S4 and T4 the capacitance miss and its repair.
 
 Open items
 ~~~~~~~~~~
 
-- The capacitance miss above, with its fix not yet run in a full ``make
-  signoff``.
 - The first 40 bits of a report are sampled at the previous timing phase,
   as the plan states (model test kept as a listed miss). The
   synchronization sequence has not been compared with a copy of the
   standard.
 - Control mutant 105 survives. It is a real difference that the bench does
   not reach.
-- The bench's processor time depends on the machine's load (34.0 s in S4,
-  42 s in S2).
+- The bench's processor time varies from run to run and meets the 40 s
+  with little room: 36.6 s in S6, 39.6 s in S5, and 41.6 s in the release
+  run, which had measurement sessions running beside it.
 - The kit's fast SRAM views are characterized at -55 C and the fast
   standard cells at -40 C. The GDS has no density fill, so the chip's fill
   must cover the block.

@@ -372,6 +372,13 @@ workload figures were the same. The same runs took 42 s in S2 and 44 s in a
 CI run at commit 45c7114, both on a loaded machine, so the figure stays
 under the 40 s only on a quiet one.
 
+In run S6 (commit 79ecd9e, release 1.1, ``make signoff`` from an empty
+build folder) the same five runs pass on the RTL and on both netlists, with
+the same workload figures. They took 36.58 s of processor time, 39.57 s in
+S5 (commit bf204ba) and 41.62 s in the release run on S6's build, which
+had three timing sessions running beside it. The 40 s is therefore met
+only with little room.
+
 Mutants
 ~~~~~~~
 
@@ -388,6 +395,7 @@ d071063  the same bench                  25 of 30    15 of 20    2
 fd38cfd  status-age probes in resets     26 of 30    15 of 20    2
 950c0e7  a probe in every cycle, short   26 of 30    16 of 20    2
 2de30bc  the same bench (run S4)         26 of 30    16 of 20    2
+79ecd9e  the same bench (run S6)         26 of 30    16 of 20    2
 =======  ==============================  ==========  ==========  ==========
 
 The figures for 91186ce come from the last run before this work. Those for

@@ -8,61 +8,59 @@ per burst with a reduced-state Viterbi detector and sends one report per
 burst over a 32-bit valid/ready port. It runs at 115 MHz (8.695 ns at the
 slow corner) with eight kit SRAMs on a die of 2163.84 x 1451.52 um.
 
-![routed layout of run S4](runs/s4_routed_small.png)
+![routed layout of run S6](runs/s6_routed_small.png)
 
-The candidate for release 1.1 is commit 2de30bc
-([doc/release.rst](doc/release.rst)). It is **not signed off**. Run S4, one
-`make signoff` from a clean checkout of that commit, ended in `SIGNOFF FAIL` on one pin over its
-capacitance limit (`place29426/X`, 345.2 fF of 300 at slow), so the release
-run was not started. The change that answers it (commit 1df1c0c) has been
-tried only on S4's routed database (run T4).
+Release 1.1 is commit 79ecd9e ([doc/release.rst](doc/release.rst)), and
+it is **signed off**. Run S6, one `make signoff` from a clean checkout of
+that commit with `signoff/pending` empty, ended in `SIGNOFF PASS` with every
+own check passing, and `signoff run signoff/maumee_brx.toml --release` on
+the same build ended in `SIGNOFF PASS` too
+([runs/s5_s6_signoff.rst](runs/s5_s6_signoff.rst)). The commits after
+79ecd9e change only documents, run records and `runs/signoff.csv`.
 Release 1.0 (commit fd38cfd, run S1) stays buildable from its commit.
 
 ## Targets and results
 
-Every figure below comes from run S4, one `make signoff` from an empty
-build folder at commit 2de30bc ([runs/s4_signoff.rst](runs/s4_signoff.rst)),
+Every figure below comes from run S6, one `make signoff` from an empty
+build folder at commit 79ecd9e ([runs/s5_s6_signoff.rst](runs/s5_s6_signoff.rst)),
 unless the run column says otherwise.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock `clk`, slow corner (1.08 V, 125 C) | 8.695 ns | setup slack +0.606 ns | S4, sign-off |
-| Hold, removal, all corners and both modes | >= 0 | hold +0.059 ns (fast); removal +0.101 ns (shift, fast) | S4, sign-off |
-| Clock-pin slew, typical | 150 ps | 88 ps, 0 of 7,383 pins over | S4, sign-off |
-| Port skew of `clk`, slow | 0.5 ns | 0.210 ns | S4, sign-off |
-| Capacitance, slew, fanout | Liberty limits | **capacitance fails**: `place29426/X` 345.2 fF of 300 (slow), 311.6 fF (typ); slew and fanout pass | S4, sign-off |
-| Static IR drop, fed at the chip's TopMetal2 crossings every 200 um | 3% per rail | VDD 0.205%, VSS 0.150% | S4, sign-off |
-| Power, sustained workload, typical | - | 64.7 mW | S4, sign-off |
-| DRC (kit deck, 862 rules), LVS, routing, antenna | clean | clean (105 antenna diodes, 10% ratio margin in the flow) | S4, sign-off |
-| Die | at most 3,140,860 um2, aspect 1.47 to 1.53 | 2163.84 x 1451.52 um (3,140,857 um2), 1.49 | S4, sign-off |
-| Logic cells (buffers and ties aside) | plan 40,000 (corrected after trial synthesis), locked limit 60,000 | 39,888 | S4, sign-off |
-| Placed cells, utilization | - | 57,105 cells, 961,124 um2, 59.7% | S4, sign-off |
-| Detector cycles for 64 bursts | 16,384 | 16,384 | S4, bench workload |
-| Report window | 475,000 ns | 423,229 ns | S4, bench workload |
-| Stamping latency | 275,000 ns | 239,991 ns | S4, bench workload |
-| Stamping latency spread | 625 ns | 0 ns | S4, bench workload |
-| Bench, five runs together (processor time) | 40 s | 34.0 s | S4, sign-off bench |
-| Gate-level simulation, synthesized and final netlists | pass | all five runs pass from three random starts and all ones | S4, sign-off gatesim |
-| Line and branch coverage | 90% | 99.8% and 99.4% | S4, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | S4, sign-off |
-| Hand-off constraints against the flow's, every port | 10 ps | worst 0.001 ns over the six files, no violation | S4, `make views` |
-| Timing models against the netlist at chip level, every port | 20 ps | worst 0.012 ns (outputs, fast), pass at slow, typ and fast | S4, `make views` |
+| Clock `clk`, slow corner (1.08 V, 125 C) | 8.695 ns | setup slack +0.606 ns | S6, sign-off |
+| Hold, removal, all corners and both modes | >= 0 | hold +0.059 ns (fast); removal +0.101 ns (shift, fast) | S6, sign-off |
+| Clock-pin slew, typical | 150 ps | 88 ps, 0 of 7,383 pins over | S6, sign-off |
+| Port skew of `clk`, slow | 0.5 ns | 0.209 ns | S6, sign-off |
+| Capacitance, slew, fanout | Liberty limits | pass; worst capacitance 289.3 fF of 300 (slow, `fanout31942/X`) | S6, sign-off |
+| Static IR drop, fed at the chip's TopMetal2 crossings every 200 um | 3% per rail | VDD 0.205%, VSS 0.150% | S6, sign-off |
+| Power, sustained workload, typical | - | 64.7 mW | S6, sign-off |
+| DRC (kit deck, 862 rules), LVS, routing, antenna | clean | clean (105 antenna diodes, 10% ratio margin in the flow) | S6, sign-off |
+| Die | at most 3,140,860 um2, aspect 1.47 to 1.53 | 2163.84 x 1451.52 um (3,140,857 um2), 1.49 | S6, sign-off |
+| Logic cells (buffers and ties aside) | plan 40,000 (corrected after trial synthesis), locked limit 60,000 | 39,888 | S6, sign-off |
+| Placed cells, utilization | - | 57,105 cells, 961,126 um2, 59.7% | S6, sign-off |
+| Detector cycles for 64 bursts | 16,384 | 16,384 | S6, bench workload |
+| Report window | 475,000 ns | 423,229 ns | S6, bench workload |
+| Stamping latency | 275,000 ns | 239,991 ns | S6, bench workload |
+| Stamping latency spread | 625 ns | 0 ns | S6, bench workload |
+| Bench, five runs together (processor time) | 40 s | 36.6 s (39.6 s in S5) | S6, sign-off bench |
+| Gate-level simulation, synthesized and final netlists | pass | all five runs pass from three random starts and all ones | S6, sign-off gatesim |
+| Line and branch coverage | 90% | 99.8% and 99.4% | S6, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | S6, sign-off |
+| Hand-off constraints against the flow's, every port | 10 ps | worst 0.001 ns over the six files, no violation | S6, `make views` |
+| Timing models against the netlist at chip level, every port | 20 ps | worst 0.012 ns (outputs, fast), pass at slow, typ and fast | S6, `make views` |
 
 ## Status
 
-Not signed off. Release 1.0 (commit fd38cfd, run S1) is the last
-signed-off layout. The candidate for release 1.1, run S4 at commit 2de30bc,
-passed 28 of sign-off's 29 classes and failed `electrical` on one
-capacitance pin, which stands in `signoff/pending`
-([runs/s4_signoff.rst](runs/s4_signoff.rst)). Every own check passed in the same run, each with its damaged-input counterpart rejected, `make views` included. The routed
-repair stage now upsizes a driver left over its capacitance limit (commit
-1df1c0c). On S4's routed database it upsized `place29426` to `sg13g2_buf_2`
-and left no capacitance miss in the stage's own extraction
-([runs/t4_capacitance.rst](runs/t4_capacitance.rst)). The next step is one
-`make signoff` from a clean checkout of the current commit, then the release
-run. The RTL is frozen at the content of commit 29f1c7b. Since then an RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit.
+Signed off: release 1.1, commit 79ecd9e, run S6 and the release run on
+its build (above). Every own check passed in S6, each with its
+damaged-input counterpart rejected, `make views` included. S4 (commit
+2de30bc) had failed one capacitance pin. The routed repair stage now
+upsizes a driver left over its limit (commit 1df1c0c), which S5 (commit
+bf204ba) and S6 confirmed in full runs
+([runs/t4_capacitance.rst](runs/t4_capacitance.rst),
+[runs/s5_s6_signoff.rst](runs/s5_s6_signoff.rst)). The RTL is frozen at
+the content of commit 29f1c7b. Since then an RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit.
 
 Closed:
 
@@ -73,8 +71,8 @@ Closed:
 - Timing at every corner and mode, clock tree (slew, skew), slew and
   fanout limits, routing, antenna (with a 10% ratio margin in the flow), DRC
   with the kit's deck, LVS, IR drop fed at the chip's TopMetal2 crossings,
-  power, equivalence, crossings, structure and the outline goals, all in S4.
-  The capacitance limit holds in S1 (release 1.0) but not in S4.
+  power, equivalence, crossings, structure and the outline goals, all in S6,
+  capacitance included.
 - Own checks: floorplan, TopMetal2 empty, scan shift through all eight
   chains, four-state reset simulation, survivor proofs, final clock report,
   the hand-off views, the comparison of the hand-off constraints with the
@@ -86,9 +84,6 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off: one capacitance pin in S4 (above). The
-  fix in the routed repair stage has not been through a full `make
-  signoff`, and the release run has not been run.
 - The first 40 bits of a report (ramp-up and sync) are sampled at the
   channel's previous timing phase and frequency offset, as the plan states,
   and can differ from the transmitted bits. The model test that compares
@@ -102,8 +97,10 @@ Open:
   descriptors dropped after a long report stall can cause. The bench has no
   such case, and no proof was written. The other survivors of both draws
   are proved equivalent by `make mutant-proof`.
-- The bench's processor time depends on the machine's load: 34.0 s in S4,
-  but 42 s in S2 and 44 s in a CI run on a loaded machine, against 40 s.
+- The bench's processor time varies from run to run: 36.6 s in S6, 39.6 s
+  in S5 and 34.0 s in S4, but 41.6 s in the release run (with measurement
+  sessions beside it), 42 s in S2 and 44 s in a CI run on a loaded machine,
+  against 40 s. It meets the 40 s only with little room.
 - The antenna repair after detailed routing routes five times, because
   `repair_antennas` returns true there even when it finds no violation. The
   extra rounds change nothing but cost about two minutes each.
@@ -150,7 +147,9 @@ floorplan check rejects a damaged layout.
 rebuilds everything from an empty `build/` to GDS, including the routed
 repair stage, then runs the whole sign-off (`signoff run
 signoff/maumee_brx.toml`), every own check and `make views`, and fails if
-any of them fails. It took 1.7 hours on 8 threads in S4 and runs
+any of them fails. It took 1.9 hours on 8 threads in S6 (flow 58 minutes, sign-off 40, own
+checks and views 13), with the last checks of S5 beside its flow, and 1.7
+hours in S5 alone. It runs
 outside CI. `make views` writes the hand-off views into `build/views`, and
 `signoff run signoff/maumee_brx.toml --release` judges a finished build
 against the release bars. `make bench` runs the five testbench runs alone.
