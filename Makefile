@@ -52,6 +52,7 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT=$(REPORTS)/clocks_cts.txt
+	$(MAKE) --no-print-directory clock-tree-report
 
 route: cts
 	$(ORFS) route
@@ -65,7 +66,7 @@ final: route
 # check and the hand-off views even when an earlier one fails, and fails if
 # any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS = check-floorplan check-top-metal check-top-metal-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
-  mutant-proof mutant-proof-bad clock-report-final views views-bad
+  mutant-proof mutant-proof-bad clock-report-final clock-report-final-bad clock-tree-report-final views views-bad
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -137,20 +138,67 @@ CLOCK_SPEF ?=
 CLOCK_REPORT ?= $(REPORTS)/clocks.txt
 
 .PHONY: clock-report clock-report-final repair-routed
+# The final report fails if the register arrival spread of clk at slow
+# exceeds CLOCK_SPREAD_LIMIT ns.
+CLOCK_SPREAD_LIMIT = 0.35
+
 clock-report-final:
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef \
-	  CLOCK_REPORT=$(REPORTS)/clocks_final.txt
+	  CLOCK_REPORT=$(REPORTS)/clocks_final.txt SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT)
 
+# The same report at slow with three delay cells ahead of one register's
+# clock pin in memory. It passes only if the spread limit rejects it.
+clock-report-final-bad:
+	REPORT_CORNER=slow REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_DAMAGE=1 \
+	  REPORT_SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) REPORT_SDC=flow/constraints/maumee_brx.sdc \
+	  LAYER_RC=flow/scripts/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/report_clocks.tcl > $(REPORTS)/clocks_final_bad.log; \
+	status=$$?; grep '^CLOCKS slow clk registers' $(REPORTS)/clocks_final_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^CLOCKS slow clk registers spread .* over the limit .*: FAIL$$' $(REPORTS)/clocks_final_bad.log; then \
+	  echo "clock-report-final-bad: the delayed register was rejected by the spread limit"; \
+	else \
+	  echo "clock-report-final-bad: the damage was not rejected (exit $$status)"; exit 1; \
+	fi
+
+SPREAD_LIMIT ?=
 clock-report:
 	rm -f $(CLOCK_REPORT)
+	status=0; \
 	for corner in slow typ fast; do \
 	  REPORT_CORNER=$$corner REPORT_ODB=$(CLOCK_ODB) REPORT_SPEF=$(CLOCK_SPEF) \
+	  REPORT_SPREAD_LIMIT=$$([ $$corner = slow ] && echo $(SPREAD_LIMIT)) \
 	  REPORT_SDC=flow/constraints/maumee_brx.sdc LAYER_RC=flow/scripts/layer_rc.tcl \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/report_clocks.tcl > $(CLOCK_REPORT).$$corner.log \
-	  || exit 1; grep '^CLOCKS' $(CLOCK_REPORT).$$corner.log >> $(CLOCK_REPORT) || exit 1; \
+	  || status=1; grep '^CLOCKS' $(CLOCK_REPORT).$$corner.log >> $(CLOCK_REPORT) || status=1; \
+	done; \
+	cat $(CLOCK_REPORT); \
+	exit $$status
+
+# CLOCK TREE REPORT
+# Buffers by size, stages, insertion delay and each clock gate's lateness at
+# every corner, with sign-off's instance power when TREE_POWER names it.
+TREE_ODB ?= $(RESULTS)/4_cts.odb
+TREE_SPEF ?=
+TREE_REPORT ?= $(REPORTS)/clock_tree_cts.txt
+TREE_POWER ?=
+
+.PHONY: clock-tree-report clock-tree-report-final clock-report-final-bad
+clock-tree-report:
+	rm -f $(TREE_REPORT)
+	for corner in slow typ fast; do \
+	  REPORT_CORNER=$$corner REPORT_ODB=$(TREE_ODB) REPORT_SPEF=$(TREE_SPEF) \
+	  REPORT_POWER=$$([ $$corner = typ ] && echo $(TREE_POWER)) \
+	  REPORT_SDC=flow/constraints/maumee_brx.sdc LAYER_RC=flow/scripts/layer_rc.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/report_clock_tree.tcl > $(TREE_REPORT).$$corner.log \
+	  || exit 1; grep '^TREE' $(TREE_REPORT).$$corner.log >> $(TREE_REPORT) || exit 1; \
 	done
-	cat $(CLOCK_REPORT)
+	cat $(TREE_REPORT)
+
+clock-tree-report-final:
+	$(MAKE) --no-print-directory clock-tree-report TREE_ODB=$(FINAL_ODB) TREE_SPEF=$(RESULTS)/6_final.spef \
+	  TREE_REPORT=$(REPORTS)/clock_tree_final.txt TREE_POWER=$(wildcard build/signoff-full/power/instances.tsv)
 
 # REPAIR ON THE ROUTED DATABASE
 # Extracts the routed design and, only where setup, hold, slew, capacitance

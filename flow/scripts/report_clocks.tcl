@@ -37,6 +37,18 @@ if {![info exists ::env(REPORT_SPEF)] || $::env(REPORT_SPEF) eq ""} {
   estimate_parasitics -placement
 }
 
+# DAMAGED INPUT
+# For the check of the spread limit: three delay cells ahead of one register's
+# clock pin, which must take the spread over the limit.
+if {[info exists ::env(REPORT_DAMAGE)] && $::env(REPORT_DAMAGE) eq "1"} {
+  set pin [lindex [all_registers -clock [get_clocks clk] -clock_pins] 0]
+  foreach step {1 2 3} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+      -buffer_name damage_delay -net_name damage_clock
+  }
+  puts "Damage: three delay cells ahead of [get_full_name $pin]"
+}
+
 # ARRIVALS AND SLEW AT CLOCK PINS
 # Registers and macros are reported apart, because the macros are clocked
 # ahead of the registers on purpose.
@@ -70,5 +82,23 @@ foreach clock [all_clocks] {
     puts [format "CLOCKS %s %s %s pins %d arrival min %.3f mean %.3f max %.3f spread %.3f slew max %.3f (%s) over %.3f: %d" \
       $corner $name $kind [llength $arrivals] [lindex $sorted 0] $mean [lindex $sorted end] \
       [expr {[lindex $sorted end] - [lindex $sorted 0]}] $worst_slew $worst_pin $limit $over]
+    if {$name eq "clk" && $kind eq "registers"} {
+      set clk_spread [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+    }
   }
+}
+
+# SPREAD LIMIT
+# The register arrival spread of clk, checked on the final layout at slow.
+if {[info exists ::env(REPORT_SPREAD_LIMIT)] && $::env(REPORT_SPREAD_LIMIT) ne ""} {
+  set spread_limit $::env(REPORT_SPREAD_LIMIT)
+  if {![info exists clk_spread]} {
+    puts "CLOCKS $corner clk registers: no arrival found, spread limit $spread_limit not checked: FAIL"
+    exit 1
+  }
+  if {$clk_spread > $spread_limit} {
+    puts [format "CLOCKS %s clk registers spread %.3f over the limit of %.3f: FAIL" $corner $clk_spread $spread_limit]
+    exit 1
+  }
+  puts [format "CLOCKS %s clk registers spread %.3f within the limit of %.3f" $corner $clk_spread $spread_limit]
 }
