@@ -52,14 +52,21 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/queue_array.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# Descriptor queue tiles (um) between the south macros and u_slot2
+export BRX_QUEUE_REGION = 910 100 2130 505
+export BRX_QUEUE_COLUMNS = 16
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/macro_pins.tcl
 
 # CLOCK TREE
 # Leaves are clustered by 8 because the kit limits every output, on clock
-# nets too, to a fanout of 8. The trunk gets a buffer every 100 um.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# nets too, to a fanout of 8. The trunk gets a buffer every 100 um. The
+# leaves are driven by sg13g2_buf_4 and only the root by sg13g2_buf_16, and
+# no dummy loads are added, because the clock network is most of the power.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export BRX_SDC = $(FLOW_DIR)/constraints/maumee_brx.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl

@@ -25,6 +25,26 @@ proc driver_of {net} {
   return ""
 }
 
+# Patch buffers are sized to their load: the pins they drive and the wire,
+# estimated at 0.2 fF/um, as for the tree's own clock wires.
+proc pin_load {pins} {
+  set load 0.0
+  foreach pin $pins {
+    set port [lindex [get_lib_pins -of_objects $pin] 0]
+    set load [expr {$load + [get_property $port capacitance]}]
+  }
+  return $load
+}
+
+proc buffer_for {load_pf} {
+  foreach {cell limit} {sg13g2_buf_2 0.060 sg13g2_buf_4 0.150 sg13g2_buf_8 0.350} {
+    if {$load_pf <= $limit} {
+      return $cell
+    }
+  }
+  return sg13g2_buf_16
+}
+
 # SRAM CLOCKS
 # The SRAMs are clocked BRX_SRAM_CLOCK_ADVANCE ns (slow corner) ahead of the
 # mean register arrival. Their input hold (up to 1.05 ns at slow) then needs
@@ -110,13 +130,20 @@ foreach hookup $hookups {
     lappend load_pins [get_pins $name/$pin]
   }
   set buffer_y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $halo : [$box yMax] + $halo}]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $load_pins \
+  set load [expr {[pin_load $load_pins] + 0.0002 * [microns [expr {abs($y - $buffer_y)}]]}]
+  set cell [buffer_for $load]
+  insert_buffer -buffer_cell $cell -load_pins $load_pins \
     -location [list [microns $x] [microns $buffer_y]] \
     -buffer_name sram_clock_buf -net_name sram_clock
   set local [[driver_of [[$inst findITerm [lindex $pins 0]] getNet]] getInst]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$local getName]/A] \
+  set local_pin [get_pins [$local getName]/A]
+  set trunk_load [expr {[pin_load $local_pin] + 0.0002 * [microns [expr {abs($x - $tap_x) + abs($buffer_y - $tap_y)}]]}]
+  set trunk_cell [buffer_for $trunk_load]
+  insert_buffer -buffer_cell $trunk_cell -load_pins $local_pin \
     -location [list [microns $tap_x] [microns $tap_y]] \
     -buffer_name sram_clock_tap -net_name sram_clock_trunk
+  puts [format "SRAM clocks: %s driven by %s (%.0f fF) from %s (%.0f fF)" $name $cell [expr {$load * 1e3}] \
+    $trunk_cell [expr {$trunk_load * 1e3}]]
 }
 
 # DISTANT CLOCK SINKS
@@ -165,7 +192,8 @@ dict for {net_name sinks} $far_by_net {
       lappend load_pins [get_pins $pin]
     }
     set count [llength $group]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $load_pins \
+    set cell [buffer_for [expr {[pin_load $load_pins] + 0.0002 * 80 * $count / 2}]]
+    insert_buffer -buffer_cell $cell -load_pins $load_pins \
       -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
       -buffer_name clock_sink_buf -net_name clock_sink
     incr added
@@ -327,11 +355,13 @@ foreach entry $moved {
 estimate_parasitics -placement
 foreach entry $moved {
   lassign $entry inst tap_net x y tap_x tap_y
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list [get_pins [$inst getName]/CLK]] \
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [get_pins [$inst getName]/CLK]] \
     -location [list [microns $x] [microns $y]] \
     -buffer_name port_clock_buf -net_name port_clock
   set local [[driver_of [[$inst findITerm CLK] getNet]] getInst]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$local getName]/A] \
+  set local_pin [get_pins [$local getName]/A]
+  set trunk_cell [buffer_for [expr {[pin_load $local_pin] + 0.0002 * [microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]}]]
+  insert_buffer -buffer_cell $trunk_cell -load_pins $local_pin \
     -location [list [microns $tap_x] [microns $tap_y]] \
     -buffer_name port_clock_tap -net_name port_clock_trunk
 }
