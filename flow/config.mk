@@ -74,6 +74,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 # SRAM clock advance (ns, slow corner) and sink reach (um)
 export BRX_SRAM_CLOCK_ADVANCE = 1.0
 export BRX_CLOCK_SINK_REACH = 150
+# Gates and leaf buffers whose registers arrive further than this (ns, slow)
+# from the register mean are moved after the tree
+export BRX_CLOCK_WINDOW = 0.12
 
 # TIMING REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl

@@ -205,6 +205,222 @@ puts "Distant clock sinks: $added buffers on [dict size $far_by_net] nets"
 detailed_placement
 estimate_parasitics -placement
 
+# CLOCK BALANCE
+# The tree builder balances gated branches and distant clusters only
+# roughly. Each clock gate, then each leaf buffer, whose registers arrive
+# more than BRX_CLOCK_WINDOW ns from the register mean (slow, estimated) is
+# moved. An early one gets sg13g2_buf_2 stages ahead of its clock input. A
+# late one is hung on an earlier net of its own branch, the nearest with a
+# free load, which must not be below it.
+set window $::env(BRX_CLOCK_WINDOW)
+
+proc clk_register_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e10} {
+      lappend arrivals $arrival
+    }
+  }
+  set sorted [lsort -real $arrivals]
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+
+proc is_clock_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# Nets of the branch that holds net, down from its gate or port, with the
+# arrival at each driver's output
+proc branch_nets {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      lappend found [list $net [get_property $pin arrival_max_rise] {*}[lrange [$driver getAvgXY] 1 2]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_clock_buffer [$iterm getInst]]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock port above a net, through buffers and gates
+proc clock_port_of {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[is_clock_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Mean arrival of the registers below an output net
+proc registers_below {net} {
+  set arrivals {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_clock_buffer $inst] || [string match sg13g2_*lgcp_* [$master getName]]} {
+        set output [expr {[is_clock_buffer $inst] ? "X" : "GCLK"}]
+        set next [[$inst findITerm $output] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {$arrival ne "" && $arrival < 1e10} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+proc balance_clock {kind window} {
+  lassign [clk_register_mean] mean spread
+  set block [ord::get_db_block]
+  set clk_pins [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    dict set clk_pins [[sta::sta_to_db_pin $pin] getNet] 1
+  }
+
+  # Candidates: gates on clk, or buffers that drive register clock pins
+  set early {}
+  set late {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$kind eq "gates"} {
+      if {![string match sg13g2_*lgcp_* $master]} continue
+      set input [$inst findITerm CLK]
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      if {![is_clock_buffer $inst]} continue
+      set input [$inst findITerm A]
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || ![dict exists $clk_pins $output]} continue
+    }
+    if {$output eq "NULL" || [$input getNet] eq "NULL"} continue
+    set below [registers_below $output]
+    if {$below eq ""} continue
+    set offset [expr {$below - $mean}]
+    if {[clock_port_of [$input getNet]] ne "clk"} continue
+    set input_pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+    if {$offset < -$window} {
+      lappend early [list $inst $input $offset]
+    } elseif {$offset > $window} {
+      lappend late [list $inst $input $offset [get_property $input_pin arrival_max_rise]]
+    }
+  }
+
+  # Late ones onto earlier nets
+  set moved 0
+  set reconnect {}
+  set taken [dict create]
+  foreach entry $late {
+    lassign $entry inst input offset input_arrival
+    set own [[$inst findITerm [expr {$kind eq "gates" ? "GCLK" : "X"}]] getNet]
+    set target [expr {$input_arrival - $offset}]
+    lassign [$input getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach candidate [branch_nets [$input getNet]] {
+      lassign $candidate net arrival net_x net_y
+      if {$net eq $own || $arrival > $target + 0.03 || $arrival < $target - 0.12} continue
+      set loads [input_loads $net]
+      if {[dict exists $taken $net]} {
+        incr loads [dict get $taken $net]
+      }
+      if {$loads >= 8} continue
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 212 [format "clock balance: %s %+.3f ns late, no earlier net of its branch" [$inst getName] $offset]
+      continue
+    }
+    dict incr taken $best
+    lappend reconnect [list $input $best]
+    incr moved
+  }
+  foreach entry $reconnect {
+    lassign $entry input net
+    $input disconnect
+    $input connect $net
+  }
+  estimate_parasitics -placement
+
+  # Early ones behind buffers
+  set delayed 0
+  foreach entry $early {
+    lassign $entry inst input offset
+    lassign [$input getAvgXY] found x y
+    set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+    set stages [expr {min(4, max(1, round(-$offset / 0.1)))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] \
+        -location [list [microns $x] [microns $y]] -buffer_name clock_delay_buf -net_name clock_delay
+    }
+    incr delayed
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [clk_register_mean] new_mean new_spread
+  puts [format "Clock balance (%s): %d late moved, %d early delayed; register mean %.3f to %.3f ns, spread %.3f to %.3f ns" \
+    $kind $moved $delayed $mean $new_mean $spread $new_spread]
+}
+
+balance_clock gates $window
+balance_clock leaves $window
+
 # PORT REGISTER CLOCKS
 # A port register that the tree clocks more than 0.2 ns after the register
 # mean is hung on an earlier net of its own branch, through a buffer at the
