@@ -209,6 +209,18 @@ mutant-proof:
 mutant-proof-bad:
 	bash scripts/mutant_proof.sh --break
 
+# Stale-chain bench: a report stall released so that an idle detector
+# fills for a fresh descriptor while the next one waits. The bad target runs
+# it on a copy of the RTL with in_burst held set after a burst's first step,
+# and passes only if the bench fails on detect_cycles.
+.PHONY: stale-bench stale-bench-bad
+
+stale-bench:
+	bash scripts/stale_bench.sh
+
+stale-bench-bad:
+	bash scripts/stale_bench.sh --break
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF and scan netlist from the routed database, then the SPEF
 # of each corner, the clock arrivals on it, the hand-off constraints of both

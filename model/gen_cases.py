@@ -185,6 +185,24 @@ def short():
     return Case("short", count, marker_positions(lead_in, count), bursts, QUIET_NOISE, 9)
 
 
+def stale():
+    rng = np.random.default_rng(10)
+    lead_in = MIN_LEAD_IN
+    marker = lead_in
+
+    # Sixty bursts share one start entry, so their descriptors go stale in the
+    # same cycle. Four more start two bits later and stay fresh behind them.
+    late = (5, 21, 37, 53)
+    bursts = []
+    for chan in range(gfsk.NUM_CHANNELS):
+        offset = 2.375 if chan in late else 0.375
+        foff = rng.uniform(-FOFF_LIMIT_HZ, FOFF_LIMIT_HZ)
+        bursts.append(make_burst(rng, chan, marker, offset, 0, foff))
+
+    count = case_length(bursts)
+    return Case("stale", count, marker_positions(lead_in, count), bursts, QUIET_NOISE, 10)
+
+
 def masked():
     case = edges()
     case.name = "masked"
@@ -194,7 +212,7 @@ def masked():
 
 
 CASE_BUILDERS = {"workload": workload, "edges": edges, "noise": noise, "masked": masked,
-                 "short": short}
+                 "short": short, "stale": stale}
 
 
 def build_case(name):
