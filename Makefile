@@ -65,7 +65,7 @@ final: route
 # check and the hand-off views even when an earlier one fails, and fails if
 # any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS = check-floorplan check-top-metal check-top-metal-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
-  mutant-proof mutant-proof-bad clock-report-final views views-bad
+  mutant-proof mutant-proof-bad stale-bench stale-bench-bad clock-report-final views views-bad
 SIGNOFF_ARGS ?=
 
 signoff:

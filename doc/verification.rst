@@ -85,6 +85,9 @@ Case           Content
                instant. Every transmission stops 8 bits before the end of
                the detector's 256 bits, so the last decisions rest on noise
                and bit 255 depends on the best final state.
+``stale``      one slot with 60 channels starting at one slot-buffer
+               entry and channels 5, 21, 37 and 53 starting two bits
+               later. It drives the stale-chain bench (below).
 =============  ==========================================================
 
 ``params.hex`` gives the sample and report-word counts, the window-close
@@ -233,6 +236,72 @@ Traffic run
 - The noise case's readings are 384 cycles above that minimum. At the end
   the minimum must be unchanged and the maximum must lie between 24,960 and
   25,025 cycles.
+
+Stale-chain bench
+~~~~~~~~~~~~~~~~~
+
+A second top-level testbench, ``tests/stale/maumee_brx_stale_tb.sv``, has a
+single run. It checks the one rule of ``detect_cycles`` that the main bench
+cannot reach, that a descriptor waiting while an empty detector fills for
+the next burst is not counted. The correlator pushes descriptors at least 8
+cycles apart, and the fill takes 8 cycles from the take to the first step,
+so a waiting descriptor normally appears in the cycle of the first step at
+the earliest. Only a chain of stale descriptors, which the queue drops one
+every two cycles, can bring a fresh one two cycles after a take. The bench
+builds that case at the ports. The cycles below count from the rise of
+``rst_n`` and come from a copy of the bench with probes inside the design,
+kept outside the repository.
+
+- The ``stale`` case is offered at 64 cycles a sample, followed by 10,000
+  zero samples so that the slot buffer keeps moving.
+- ``rpt_ready`` is low from the first report word (cycle 1,435,830 after
+  ``rst_n`` rises) to cycle 2,032,416, beyond the 100-bit-period limit.
+- The 60 early descriptors go stale together at cycle 2,032,591, and the
+  queue drops the 54 still waiting up to cycle 2,032,697. The detector ends
+  its last early burst at cycle 2,032,681 and is then empty.
+- Channel 5 is taken at cycle 2,032,699, and the next late descriptor waits
+  in cycles 2,032,701 to 2,032,706 while the detector fills. The first step
+  follows at 2,032,707.
+
+Every report that leaves must be one of the case's expected reports, in
+order, with ``rpt_last`` on the ninth word, and held words must hold. After
+the feed ends, the ring must read 9 reports (all four late bursts among
+them), ``queue_stale_count`` 54, ``burst_stale_count`` 1, no overrun or
+queue drop, and ``detect_cycles`` exactly 598,406. That is 2,560 step
+cycles for the 10 bursts stepped and 595,846 cycles in which a descriptor
+waited behind a burst in the trellis, nearly all of them during the stall.
+The figure is the one that the RTL gives at c13b556. We did not derive the
+waiting part independently. The probe trace above only confirms where the
+six cycles of the fill lie, and a design that also counts them gives
+598,412.
+
+The release cycle was chosen by running a copy of the bench with probes
+inside the design (outside the repository) over release cycles 2,030,000
+to 2,032,700 in steps of 10, and in single cycles from 2,032,385 to
+2,032,445. A release anywhere in 2,032,397 to 2,032,435 gives the six
+uncounted cycles. Windows of 20 to 40 cycles repeat about every 260 cycles
+earlier, one burst and one more report apart. The bench therefore depends on the detector's and
+the queue's timing to the cycle. A change of either moves the window and
+the expected figures, and both must then be found again the same way.
+
+Sign-off runs this bench as an ``[[extra_bench]]`` (``signoff/maumee_brx.toml``),
+which by sign-off's help counts for the coverage and mutant checks but not at
+a release. The bench check and its 40 s cover only the five runs of
+``design.json``. ``make stale-bench`` builds it
+with Verilator from ``scripts/stale_bench.sh``, like ``run_bench.sh``, and
+``make stale-bench-bad`` runs it on a copy of the RTL in which ``in_burst``
+stays set after a burst's first step (below). It passes only when the
+bench fails on ``detect_cycles``, and then prints ``DAMAGE REJECTED``.
+``make signoff`` runs both targets with the other own checks.
+
+=====================  =====================================================
+Target                 Outcome at c13b556
+=====================  =====================================================
+``stale-bench``        ``STALE PASS``, 9 reports, ``detect_cycles`` 598,406,
+                       4.2 s of processor time
+``stale-bench-bad``    passes with ``DAMAGE REJECTED``. The bench fails with
+                       ``detect_cycles is 598412, expected 598406``.
+=====================  =====================================================
 
 Figures
 -------
@@ -396,6 +465,7 @@ fd38cfd  status-age probes in resets     26 of 30    15 of 20    2
 950c0e7  a probe in every cycle, short   26 of 30    16 of 20    2
 2de30bc  the same bench (run S4)         26 of 30    16 of 20    2
 79ecd9e  the same bench (run S6)         26 of 30    16 of 20    2
+c13b556  stale-chain bench added         26 of 30    17 of 20    2
 =======  ==============================  ==========  ==========  ==========
 
 The figures for 91186ce come from the last run before this work. Those for
@@ -415,6 +485,22 @@ draw itself is the same as at fd38cfd, because the RTL has not changed. The
 same command at 5514442, which changed only the proofs and documents since,
 gave the same verdicts (797 s for the mutants, coverage 99.8% of the lines
 and 99.4% of the branches).
+
+At c13b556 ``signoff run signoff/maumee_brx.toml --only
+lock,design,bench,coverage,mutants -v`` (into ``build/signoff-function``)
+passed every check. The stale-chain bench catches control draw 105, whose
+run ends with ``detect_cycles is 598412, expected 598406``. Every other
+verdict in ``mutants.csv`` is the same as in run S6, with survivors 2, 10,
+16 and 27 in the full draw and 90, 97 and 99 in the control draw, and draw
+100 set aside. Sign-off notes that the design's own bench alone catches 16
+of 20 control mutants (80%), the figure that binds at a release, against
+the 14 that it asks for. Coverage stayed at 99.8% of the lines and 99.4% of
+the branches, with the same by the main bench alone. The bench figure
+(``rtl_simulation_s``) was 33.5 s, the sum of the five main runs (8.3, 11.3,
+1.9, 7.5 and 4.5 s) without the stale-chain run. That run took 6.0 s of
+processor time in the coverage build, 5.3 to 5.8 s unmutated in the mutant
+build and 4.1 to 4.2 s in the ``-O3`` build of ``make stale-bench``. The
+mutants took 291 s with the machine shared.
 
 The first four-run bench let draw 30 through, bit 11 of the minimum inverted
 in the compare ``reading < latency_min``. With it the minimum follows every
@@ -453,8 +539,8 @@ Draw    Mutant                                  Answer
                                                 (stale miter)
 99      ``brx_corr_queue``, ``read_ptr[5]``     equivalent at the unit's outputs, proved
         inverted while the pipeline is held     by ``make mutant-proof`` (queue miter)
-105     ``brx_det``, ``metric_last`` stuck at   open. Not equivalent at the detector's
-        0 in ``in_burst <= ~metric_last``       outputs, and not reached at the ports
+105     ``brx_det``, ``metric_last`` stuck at   caught by the stale-chain bench since
+        0 in ``in_burst <= ~metric_last``       c13b556 (``detect_cycles`` 598,412)
 ======  ======================================  ==========================================
 
 Draw 2 changes the latency monitor's cycle count only while ``hold`` is
@@ -511,26 +597,14 @@ with draw 96 (the others gave 1 to 4).
 Draw 105 keeps ``in_burst`` high from a burst's first step until the next
 reset or clear. ``in_burst`` feeds only the detector's ``busy``, which holds
 the clock gate open as in draw 90, and the rule that counts a waiting
-descriptor in ``detect_cycles``. The mutant also counts a descriptor that
-waits while the fetch fills an idle detector for the next burst. In the
-``workload`` run that fill takes 8 cycles from the take to the first step,
-and the correlator pushes descriptors at least 8 cycles apart, so the second
-descriptor is offered in the cycle of the first step at the earliest, which
-both designs count. A copy of the RTL that flags the difference found it in
-none of the ``workload``, ``stall``, ``traffic`` and ``short`` runs, where
-descriptors reach the detector at least 8 cycles apart. The queue does not
-keep that spacing, however. After a long report stall, descriptors that
-went stale together at the head of the queue are dropped one every two
-cycles, and the next fresh descriptor can then be offered two cycles after
-the previous take. A unit bench of the real queue driving the detector and
-its mutated copy (outside the repository, pushes 8 cycles apart and a stall
-of 5,000 cycles, the stall's release swept over 2,001 offsets) separated the
-two in 25 offsets, by up to 4 cycles of ``detect_cycles``. Draw 105 is
-therefore a real difference, reachable in principle at the ports with a
-slot of about 40 same-start bursts, a stall beyond the lossless limit and a
-release timed to the cycle. The top-level bench does not build that case,
-because it would need an exact ``detect_cycles`` expectation while the
-counter moves, and no proof was written. The draw stays a survivor, and the control draw passes without it.
+descriptor in ``detect_cycles``. The mutant therefore also counts a
+descriptor that waits while the fetch fills an empty detector for the next
+burst. None of the main bench's runs offers a descriptor before the first
+step of the burst just taken, so the mutant survived them. The stale-chain
+bench (above) builds that case from a stale chain after a long report
+stall. Its run fails with draw 105 in sign-off's mutant check and in our own
+copy of the RTL with the line changed (``make stale-bench-bad``), in both
+with ``detect_cycles`` at 598,412 against the expected 598,406.
 
 Survivor proofs
 ~~~~~~~~~~~~~~~
@@ -611,7 +685,8 @@ Own checks
 Two short simulations cover what sign-off does not check: a scan shift
 through every chain of the netlist, and a four-state simulation of the RTL
 in which no control output may be unknown after reset. The survivor proofs
-above are run the same way. Each has a second target that runs it on a
+above are run the same way, and so is the stale-chain bench, which sign-off
+also runs. Each has a second target that runs it on a
 broken input and passes only when the check rejects that input.
 
 ======================  ============================================================
@@ -624,6 +699,9 @@ Target                  Runs
                         no reset
 ``mutant-proof``        equivalence of seven mutant survivors with their units
 ``mutant-proof-bad``    the same checks against five changes that matter
+``stale-bench``         the stale-chain bench on the RTL
+``stale-bench-bad``     the same on a copy of the RTL in which ``in_burst`` stays
+                        set after a burst's first step
 ======================  ============================================================
 
 Scan shift

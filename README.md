@@ -16,7 +16,9 @@ that commit with `signoff/pending` empty, ended in `SIGNOFF PASS` with every
 own check passing, and `signoff run signoff/maumee_brx.toml --release` on
 the same build ended in `SIGNOFF PASS` too
 ([runs/s5_s6_signoff.rst](runs/s5_s6_signoff.rst)). The commits after
-79ecd9e change only documents, run records and `runs/signoff.csv`.
+79ecd9e change documents, run records and `runs/signoff.csv`, and add the
+stale-chain testbench with its case, script and sign-off entry. The RTL and
+the flow are unchanged.
 Release 1.0 (commit fd38cfd, run S1) stays buildable from its commit.
 
 ## Targets and results
@@ -79,6 +81,15 @@ Closed:
   flow's (10 ps), and the chip-level timing of the models against the
   netlist (20 ps), each also shown to reject a damaged input.
 - Hand-off views from `make views` and the integration notes.
+- Control mutant 105 (`in_burst` held high after a burst). It counts in
+  `detect_cycles` a descriptor that waits while an empty detector fills
+  for its next burst. Since commit c13b556 a second top-level testbench
+  (`tests/stale/`, the `stale` case) builds that case from a chain of
+  stale descriptors after a report stall, and sign-off runs it for coverage
+  and mutants. `signoff run signoff/maumee_brx.toml --only
+  lock,design,bench,coverage,mutants` at c13b556 caught 26 of 30 and 17 of
+  20 control mutants, every check passing. The other survivors of both
+  draws are proved equivalent by `make mutant-proof`.
 - The plan's size estimate, corrected after trial synthesis to 40,000
   logic cells ([doc/plan.rst](doc/plan.rst), section Size and NSTATES).
 
@@ -91,12 +102,12 @@ Open:
   match in every case.
 - The 24-bit synchronization sequence was typed from the standard's text.
   It has not been compared with a copy of the standard here.
-- Control mutant 105 (`in_burst` held high after a burst) survives. It
-  is a real difference: it changes `detect_cycles` when a descriptor waits
-  while an idle detector fills for its next burst, which a chain of stale
-  descriptors dropped after a long report stall can cause. The bench has no
-  such case, and no proof was written. The other survivors of both draws
-  are proved equivalent by `make mutant-proof`.
+- The stale-chain testbench, which catches control mutant 105, expects
+  `detect_cycles` to the cycle after a report stall released on one chosen
+  cycle. Any change to the timing of the detector or the descriptor queue
+  moves that cycle and the expected figures, which must then be found
+  again ([doc/verification.rst](doc/verification.rst), section Stale-chain
+  bench).
 - The bench's processor time varies from run to run: 36.6 s in S6, 39.6 s
   in S5 and 34.0 s in S4, but 41.6 s in the release run (with measurement
   sessions beside it), 42 s in S2 and 44 s in a CI run on a loaded machine,
@@ -152,4 +163,5 @@ checks and views 13), with the last checks of S5 beside its flow, and 1.7
 hours in S5 alone. It runs
 outside CI. `make views` writes the hand-off views into `build/views`, and
 `signoff run signoff/maumee_brx.toml --release` judges a finished build
-against the release bars. `make bench` runs the five testbench runs alone.
+against the release bars. `make bench` runs the five testbench runs alone,
+and `make stale-bench` the stale-chain testbench.
