@@ -65,7 +65,7 @@ final: route
 # check and the hand-off views even when an earlier one fails, and fails if
 # any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS = check-floorplan check-top-metal check-top-metal-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
-  mutant-proof mutant-proof-bad stale-bench stale-bench-bad clock-report-final views views-bad
+  mutant-proof mutant-proof-bad clock-report-final views views-bad
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -214,6 +214,7 @@ mutant-proof-bad:
 # it on a copy of the RTL with in_burst held set after a burst's first step,
 # and passes only if the bench fails on detect_cycles.
 .PHONY: stale-bench stale-bench-bad
+OWN_CHECKS += stale-bench stale-bench-bad
 
 stale-bench:
 	bash scripts/stale_bench.sh
