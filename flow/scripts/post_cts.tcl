@@ -346,14 +346,36 @@ proc balance_clock {kind window} {
       if {$output eq "NULL" || ![dict exists $clk_pins $output]} continue
     }
     if {$output eq "NULL" || [$input getNet] eq "NULL"} continue
-    set below [registers_below $output]
+    if {[clock_port_of [$input getNet]] ne "clk"} continue
+
+    # A buffer is judged by the registers on its own net. Only one that
+    # drives registers alone is moved, and early registers of a tree net
+    # are buffered apart from the branches beside them.
+    set pins {}
+    set only_registers 1
+    if {$kind eq "gates"} {
+      set below [registers_below $output]
+    } else {
+      set arrivals {}
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set pin [get_pins [[$iterm getInst] getName]/CLK]
+          lappend pins $pin
+          lappend arrivals [get_property $pin arrival_max_rise]
+        } else {
+          set only_registers 0
+        }
+      }
+      set below [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : ""}]
+    }
     if {$below eq ""} continue
     set offset [expr {$below - $mean}]
-    if {[clock_port_of [$input getNet]] ne "clk"} continue
     set input_pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
     if {$offset < -$window} {
-      lappend early [list $inst $input $offset]
-    } elseif {$offset > $window} {
+      lappend early [list $inst $input $offset $pins]
+    } elseif {$offset > $window && $only_registers} {
       lappend late [list $inst $input $offset [get_property $input_pin arrival_max_rise]]
     }
   }
@@ -389,6 +411,8 @@ proc balance_clock {kind window} {
     }
     dict incr taken $best
     lappend reconnect [list $input $best]
+    puts [format "Clock balance: %s %+.3f ns onto %s, %.0f um away" [$inst getName] $offset [$best getName] \
+      [microns $best_distance]]
     incr moved
   }
   foreach entry $reconnect {
@@ -401,14 +425,29 @@ proc balance_clock {kind window} {
   # Early ones behind buffers
   set delayed 0
   foreach entry $early {
-    lassign $entry inst input offset
-    lassign [$input getAvgXY] found x y
-    set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+    lassign $entry inst input offset pins
     set stages [expr {min(4, max(1, round(-$offset / 0.1)))}]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] \
-        -location [list [microns $x] [microns $y]] -buffer_name clock_delay_buf -net_name clock_delay
+    if {$kind eq "gates"} {
+      lassign [$input getAvgXY] found x y
+      set pins [list [get_pins [$inst getName]/[[$input getMTerm] getName]]]
+    } else {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        incr sum_x $pin_x
+        incr sum_y $pin_y
+      }
+      set x [expr {$sum_x / [llength $pins]}]
+      set y [expr {$sum_y / [llength $pins]}]
     }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+        -location [list [microns $x] [microns $y]] -buffer_name clock_delay_buf -net_name clock_delay
+      set buffer [[driver_of [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
+      set pins [list [get_pins [$buffer getName]/A]]
+    }
+    puts [format "Clock balance: %s %+.3f ns, %d buffer stages ahead" [$inst getName] $offset $stages]
     incr delayed
   }
   detailed_placement

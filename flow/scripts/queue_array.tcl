@@ -35,25 +35,25 @@ proc clock_gate_of {inst} {
 }
 
 # Rows by their y
-set rows_at [dict create]
+# Sourced inside a procedure, so the rows are kept in globals for place_at.
+set ::queue_rows_at [dict create]
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
-  dict lappend rows_at $y $row
+  dict lappend ::queue_rows_at $y $row
 }
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::queue_site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 proc place_at {inst x y} {
-  global rows_at site_width
   set width [[$inst getMaster] getWidth]
-  if {![dict exists $rows_at $y]} {
+  if {![dict exists $::queue_rows_at $y]} {
     return 0
   }
-  foreach row [dict get $rows_at $y] {
+  foreach row [dict get $::queue_rows_at $y] {
     set box [$row getBBox]
     if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
-    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $::queue_site_width) * $::queue_site_width}]
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
@@ -65,7 +65,7 @@ proc place_at {inst x y} {
 # Tiles
 # Each tile holds one entry in four columns of flops on every other row, so
 # that the read multiplexers and push buffers fit between them.
-set first_row_y [lindex [lsort -integer [dict keys $rows_at]] 0]
+set first_row_y [lindex [lsort -integer [dict keys $::queue_rows_at]] 0]
 set rows_total [expr {int(ceil(64.0 / $columns))}]
 set tile_width [expr {($region_x1 - $region_x0) * $dbu / $columns}]
 set tile_height [expr {($region_y1 - $region_y0) * $dbu / $rows_total}]
