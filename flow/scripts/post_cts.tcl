@@ -30,7 +30,8 @@ proc driver_of {net} {
 proc pin_load {pins} {
   set load 0.0
   foreach pin $pins {
-    set port [lindex [get_lib_pins -of_objects $pin] 0]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set port [lindex [get_lib_pins */$cell/[get_property $pin lib_pin_name]] 0]
     set load [expr {$load + [get_property $port capacitance]}]
   }
   return $load
@@ -210,8 +211,8 @@ estimate_parasitics -placement
 # roughly. Each clock gate, then each leaf buffer, whose registers arrive
 # more than BRX_CLOCK_WINDOW ns from the register mean (slow, estimated) is
 # moved. An early one gets sg13g2_buf_2 stages ahead of its clock input. A
-# late one is hung on an earlier net of its own branch, the nearest with a
-# free load, which must not be below it.
+# late one is hung through a buffer on an earlier net of its own branch, the
+# nearest within 400 um with a free load, which must not be below it.
 set window $::env(BRX_CLOCK_WINDOW)
 
 proc clk_register_mean {} {
@@ -324,6 +325,25 @@ proc registers_below {net} {
 
 proc balance_clock {kind window} {
   lassign [clk_register_mean] mean spread
+
+  # A leaf buffer whose registers are late is first made stronger, since
+  # most of its lateness is its own wire.
+  if {$kind eq "leaves"} {
+    set upsized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne "sg13g2_buf_4"} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [clock_port_of $output] ne "clk"} continue
+      set below [registers_below $output]
+      if {$below ne "" && $below - $mean > $window} {
+        replace_cell [$inst getName] sg13g2_buf_8
+        incr upsized
+      }
+    }
+    estimate_parasitics -placement
+    puts "Clock balance: $upsized late leaf buffers made sg13g2_buf_8"
+  }
+
   set block [ord::get_db_block]
   set clk_pins [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -387,21 +407,21 @@ proc balance_clock {kind window} {
   foreach entry $late {
     lassign $entry inst input offset input_arrival
     set own [[$inst findITerm [expr {$kind eq "gates" ? "GCLK" : "X"}]] getNet]
-    set target [expr {$input_arrival - $offset}]
+    set target [expr {$input_arrival - $offset - 0.12}]
     lassign [$input getAvgXY] found x y
     set best ""
     set best_distance 1e12
     foreach candidate [branch_nets [$input getNet]] {
       lassign $candidate net arrival net_x net_y
-      if {$net eq $own || $arrival > $target + 0.03 || $arrival < $target - 0.12} continue
+      if {$net eq $own || $arrival > $target + 0.05 || $arrival < $target - 0.2} continue
       set loads [input_loads $net]
       if {[dict exists $taken $net]} {
         incr loads [dict get $taken $net]
       }
       if {$loads >= 8} continue
       set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
+      if {$distance < $best_distance && $distance < 400 * $::dbu} {
+        set best [list $net $net_x $net_y]
         set best_distance $distance
       }
     }
@@ -409,16 +429,26 @@ proc balance_clock {kind window} {
       utl::warn FLW 212 [format "clock balance: %s %+.3f ns late, no earlier net of its branch" [$inst getName] $offset]
       continue
     }
-    dict incr taken $best
-    lappend reconnect [list $input $best]
-    puts [format "Clock balance: %s %+.3f ns onto %s, %.0f um away" [$inst getName] $offset [$best getName] \
+    lassign $best best_net tap_x tap_y
+    dict incr taken $best_net
+    lappend reconnect [list $inst $input $best_net $tap_x $tap_y]
+    puts [format "Clock balance: %s %+.3f ns onto %s, %.0f um away" [$inst getName] $offset [$best_net getName] \
       [microns $best_distance]]
     incr moved
   }
   foreach entry $reconnect {
-    lassign $entry input net
+    lassign $entry inst input net
     $input disconnect
     $input connect $net
+  }
+  estimate_parasitics -placement
+
+  # A buffer at the tap keeps the long wire off the earlier net, whose other
+  # branches it would slow.
+  foreach entry $reconnect {
+    lassign $entry inst input net tap_x tap_y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins [$inst getName]/[[$input getMTerm] getName]]] \
+      -location [list [microns $tap_x] [microns $tap_y]] -buffer_name clock_balance_tap -net_name clock_balance
   }
   estimate_parasitics -placement
 
