@@ -233,8 +233,8 @@ proc is_clock_buffer {inst} {
   string match sg13g2_buf_* [[$inst getMaster] getName]
 }
 
-# Nets of the branch that holds net, down from its gate or port, with the
-# arrival at each driver's output
+# Points of the branch that holds net, down from its gate or port: each
+# buffer's output and inputs, with their nets and arrivals
 proc branch_nets {net} {
   while {1} {
     set driver [driver_of $net]
@@ -253,6 +253,8 @@ proc branch_nets {net} {
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [is_clock_buffer [$iterm getInst]]} {
+        set pin [get_pins [[$iterm getInst] getName]/A]
+        lappend found [list $net [get_property $pin arrival_max_rise] {*}[lrange [$iterm getAvgXY] 1 2]]
         set next [[[$iterm getInst] findITerm X] getNet]
         if {$next ne "NULL"} {
           lappend pending $next
@@ -485,6 +487,34 @@ proc balance_clock {kind window} {
   lassign [clk_register_mean] new_mean new_spread
   puts [format "Clock balance (%s): %d late moved, %d early delayed; register mean %.3f to %.3f ns, spread %.3f to %.3f ns" \
     $kind $moved $delayed $mean $new_mean $spread $new_spread]
+}
+
+# CLOCK SLEW
+# The tree builder sizes its buffers for the wire it expects, and some nets
+# inside the tree end with slow edges that delay their leaves by up to
+# 0.3 ns. A clock buffer whose loads see more than 0.1 ns of slew at slow
+# is made one size stronger, in up to three rounds.
+foreach round {1 2 3} {
+  set upsized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_(2|4|8)$} $master -> size]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [clock_port_of $output] eq ""} continue
+    set worst 0.0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > 0.1} {
+      replace_cell [$inst getName] sg13g2_buf_[expr {$size * 2}]
+      incr upsized
+    }
+  }
+  estimate_parasitics -placement
+  puts "Clock slew: round $round, $upsized buffers made one size stronger"
+  if {$upsized == 0} break
 }
 
 balance_clock gates $window
