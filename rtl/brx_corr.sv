@@ -4,6 +4,7 @@ module brx_corr (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        hold,
+  input  logic        scan_en,
   input  logic        in_accept,
   input  logic        in_slot,
   input  logic        fe_valid,
@@ -213,7 +214,7 @@ module brx_corr (
 
   // LATENCY MONITOR
   brx_corr_latency u_latency (
-    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold),
+    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(scan_en),
     .start(start_hit), .stop(release_now & (unmonitored == 4'd0)),
     .latency_max(latency_max), .latency_min(latency_min));
 
@@ -500,7 +501,7 @@ module brx_corr (
   end
 
   brx_corr_queue u_queue (
-    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold),
+    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(scan_en),
     .push(push), .push_data({result_chan, old_start, old_stamp, old_foff, push_quality}),
     .ring_wptr(ring_wptr),
     .desc_valid(desc_valid), .desc_ready(desc_ready),

@@ -4,6 +4,7 @@ module brx_corr_latency (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        hold,
+  input  logic        scan_en,
   input  logic        start,          // accept that made the input count T(j)
   input  logic        stop,           // release of a monitored instant
   output logic [15:0] latency_max,
@@ -31,9 +32,20 @@ module brx_corr_latency (
   end
 
   // START CYCLES
-  always_ff @(posedge clk) begin
-    if (run && start)
-      start_cycle[write_ptr] <= cycle_count;
+  for (genvar index = 0; index < DEPTH; index++) begin : g_start
+    logic        write_start;
+    logic        start_clk;
+    logic [15:0] stored_start;
+
+    assign write_start = run & start & (write_ptr == index[4:0]);
+
+    brx_clock_gate u_cg_start (
+      .clk(clk), .enable(write_start), .test_enable(scan_en), .gated_clk(start_clk));
+
+    always_ff @(posedge start_clk)
+      stored_start <= cycle_count;
+
+    assign start_cycle[index] = stored_start;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,10 +73,16 @@ module brx_corr_latency (
       reading_valid <= stop;
   end
 
-  always_ff @(posedge clk) begin
-    if (run && stop)
-      reading <= cycle_count - start_cycle[read_ptr];
-  end
+  logic load_reading;
+  logic reading_clk;
+
+  assign load_reading = run & stop;
+
+  brx_clock_gate u_cg_reading (
+    .clk(clk), .enable(load_reading), .test_enable(scan_en), .gated_clk(reading_clk));
+
+  always_ff @(posedge reading_clk)
+    reading <= cycle_count - start_cycle[read_ptr];
 
   // EXTREMES
   always_ff @(posedge clk or negedge rst_n) begin

@@ -4,6 +4,7 @@ module brx_corr_queue (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        hold,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [40:0] push_data,      // {chan, start, stamp, foff, quality}
   input  logic [8:0]  ring_wptr,
@@ -45,16 +46,21 @@ module brx_corr_queue (
   assign leave      = head_loaded & (stale | desc_ready);
 
   // STORAGE
+  // One gate per entry. The enable is deeper than a pointer decode, because
+  // push comes from the state word through an add and a compare, and its
+  // path now ends at the gate's GATE pin in place of 41 hold muxes.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic        write_entry;
+    logic        entry_clk;
     logic [40:0] stored_entry;
 
     assign write_entry = run & take & (write_ptr == index[5:0]);
 
-    always_ff @(posedge clk) begin
-      if (write_entry)
-        stored_entry <= push_data;
-    end
+    brx_clock_gate u_cg_entry (
+      .clk(clk), .enable(write_entry), .test_enable(scan_en), .gated_clk(entry_clk));
+
+    always_ff @(posedge entry_clk)
+      stored_entry <= push_data;
 
     assign entry[index] = stored_entry;
   end

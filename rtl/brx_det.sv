@@ -6,6 +6,7 @@ module brx_det #(
   input  logic        rst_n,
   input  logic        clear,
   input  logic        hold,
+  input  logic        scan_en,
   input  logic        desc_valid,
   output logic        desc_ready,
   input  logic [5:0]  desc_chan,
@@ -238,7 +239,7 @@ module brx_det #(
 
   // TRACEBACK AND REPORT
   brx_det_trace #(.NSTATES(NSTATES)) u_trace (
-    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold),
+    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(scan_en),
     .start(trace_start), .best_state(queued_best), .half(queued_half),
     .descending(queued_descending), .header(queued_header), .stale(queued_stale),
     .free(trace_free),

@@ -7,6 +7,7 @@ module brx_det_trace #(
   input  logic         rst_n,
   input  logic         clear,
   input  logic         hold,
+  input  logic         scan_en,
 
   // BURST TO TRACE
   input  logic         start,
@@ -139,12 +140,18 @@ module brx_det_trace #(
     end
   end
 
+  logic bits_clk;
+
   always_ff @(posedge clk) begin
-    if (arrived) begin
+    if (arrived)
       state <= state_back;
-      bits  <= arrived_last ? bits_last : {state_now[0], bits[255:1]};
-    end
   end
+
+  brx_clock_gate u_cg_bits (
+    .clk(clk), .enable(arrived), .test_enable(scan_en), .gated_clk(bits_clk));
+
+  always_ff @(posedge bits_clk)
+    bits <= arrived_last ? bits_last : {state_now[0], bits[255:1]};
 
   // The header moves to the data side after the last read is issued, before
   // the next burst's start can replace it.
@@ -208,12 +215,22 @@ module brx_det_trace #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The enable takes out_ready from the formatter, which decodes it from
+  // the formatter's own registers and hold, never from rpt_ready.
+  logic load_report;
+  logic report_clk;
+
+  assign load_report = load_direct | load_waiting | (out_valid & out_ready);
+
+  brx_clock_gate u_cg_report (
+    .clk(clk), .enable(load_report), .test_enable(scan_en), .gated_clk(report_clk));
+
+  always_ff @(posedge report_clk) begin
     if (load_direct)
       report <= {trace_header, bits_last};
     else if (load_waiting)
       report <= {trace_header, bits};
-    else if (out_valid && out_ready)
+    else
       report <= {report[255:0], 32'd0};
   end
 

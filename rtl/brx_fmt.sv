@@ -4,6 +4,7 @@ module brx_fmt (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        hold,
+  input  logic        scan_en,
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [31:0] in_data,
@@ -53,9 +54,20 @@ module brx_fmt (
   assign push_last = push & in_last;
 
   // FIFO STORAGE
-  always_ff @(posedge clk) begin
-    if (push)
-      fifo_word[write_ptr] <= {in_last, in_data};
+  for (genvar index = 0; index < DEPTH; index++) begin : g_word
+    logic        write_word;
+    logic        word_clk;
+    logic [32:0] stored_word;
+
+    assign write_word = push & (write_ptr == index[3:0]);
+
+    brx_clock_gate u_cg_word (
+      .clk(clk), .enable(write_word), .test_enable(scan_en), .gated_clk(word_clk));
+
+    always_ff @(posedge word_clk)
+      stored_word <= {in_last, in_data};
+
+    assign fifo_word[index] = stored_word;
   end
 
   // FIFO POINTERS

@@ -8,6 +8,7 @@ module brx_ring (
   output logic        ring_so,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic [7:0]  cfg_sync_threshold,
   output logic [63:0] cfg_chan_mask,
   output logic [3:0]  cfg_bist_inject,
@@ -110,10 +111,13 @@ module brx_ring (
 
   // The send register has no reset: a reset in mid-transfer must leave the
   // compute side loading a whole value, old or new.
-  always_ff @(posedge ring_clk) begin
-    if (cfg_start)
-      cfg_send <= held_cfg;
-  end
+  logic cfg_send_clk;
+
+  brx_clock_gate u_cg_cfg_send (
+    .clk(ring_clk), .enable(cfg_start), .test_enable(scan_en), .gated_clk(cfg_send_clk));
+
+  always_ff @(posedge cfg_send_clk)
+    cfg_send <= held_cfg;
 
   // CONFIGURATION COPY
   brx_sync u_cfg_req_sync (
@@ -131,12 +135,21 @@ module brx_ring (
       cfg_ack <= cfg_req_clk;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The ring reset's return to defaults opens the gate as well.
+  logic load_cfg_copy;
+  logic cfg_copy_clk;
+
+  assign load_cfg_copy = cfg_load | ~ring_up;
+
+  brx_clock_gate u_cg_cfg_copy (
+    .clk(clk), .enable(load_cfg_copy), .test_enable(scan_en), .gated_clk(cfg_copy_clk));
+
+  always_ff @(posedge cfg_copy_clk or negedge rst_n) begin
     if (!rst_n)
       cfg_copy <= CFG_RESET;
     else if (!ring_up)
       cfg_copy <= CFG_RESET;
-    else if (cfg_load)
+    else
       cfg_copy <= cfg_send ^ CFG_RESET;
   end
 
@@ -163,12 +176,15 @@ module brx_ring (
   end
 
   // No reset here either, for the same reason as the send register.
-  always_ff @(posedge clk) begin
-    if (status_send)
-      status_snap <= {latency_min, latency_max, detect_cycles, report_count,
-                      burst_stale_count, queue_stale_count, queue_drop_count,
-                      overrun_count} ^ STATUS_RESET;
-  end
+  logic status_snap_clk;
+
+  brx_clock_gate u_cg_status_snap (
+    .clk(clk), .enable(status_send), .test_enable(scan_en), .gated_clk(status_snap_clk));
+
+  always_ff @(posedge status_snap_clk)
+    status_snap <= {latency_min, latency_max, detect_cycles, report_count,
+                    burst_stale_count, queue_stale_count, queue_drop_count,
+                    overrun_count} ^ STATUS_RESET;
 
   // STATUS COPY
   brx_sync u_status_req_sync (
@@ -183,10 +199,15 @@ module brx_ring (
       status_ack <= status_req_ring;
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic status_ring_clk;
+
+  brx_clock_gate u_cg_status_ring (
+    .clk(ring_clk), .enable(status_load), .test_enable(scan_en), .gated_clk(status_ring_clk));
+
+  always_ff @(posedge status_ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n)
       status_ring <= '0;
-    else if (status_load)
+    else
       status_ring <= status_snap;
   end
 

@@ -180,7 +180,7 @@ module maumee_brx #(
     .overrun_count(overrun_count));
 
   brx_corr u_corr (
-    .clk(clk), .rst_n(rst_sync_n), .clear(pipe_clear), .hold(pipe_hold),
+    .clk(clk), .rst_n(rst_sync_n), .clear(pipe_clear), .hold(pipe_hold), .scan_en(scan_en),
     .in_accept(in_accept), .in_slot(in_slot),
     .fe_valid(fe_valid), .fe_chan(fe_chan), .fe_inst(fe_inst), .fe_freq(fe_freq),
     .cfg_sync_threshold(cfg_sync_threshold), .cfg_chan_mask(cfg_chan_mask),
@@ -199,7 +199,7 @@ module maumee_brx #(
     .latency_max(latency_max), .latency_min(latency_min));
 
   brx_det #(.NSTATES(NSTATES)) u_det (
-    .clk(clk_det), .rst_n(rst_sync_n), .clear(pipe_clear), .hold(pipe_hold),
+    .clk(clk_det), .rst_n(rst_sync_n), .clear(pipe_clear), .hold(pipe_hold), .scan_en(scan_en),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_chan(desc_chan),
     .desc_start(desc_start), .desc_stamp(desc_stamp), .desc_foff(desc_foff),
     .desc_quality(desc_quality),
@@ -212,7 +212,7 @@ module maumee_brx #(
     .detect_cycles(detect_cycles), .burst_stale_count(burst_stale_count), .busy(det_busy));
 
   brx_fmt u_fmt (
-    .clk(clk_fmt), .rst_n(rst_sync_n), .clear(pipe_clear), .hold(pipe_hold),
+    .clk(clk_fmt), .rst_n(rst_sync_n), .clear(pipe_clear), .hold(pipe_hold), .scan_en(scan_en),
     .in_valid(word_valid), .in_ready(word_ready), .in_data(word_data), .in_last(word_last),
     .rpt_data(rpt_data), .rpt_valid(rpt_valid), .rpt_last(rpt_last), .rpt_ready(rpt_ready),
     .report_open(report_open), .report_count(report_count), .busy(fmt_busy));
@@ -220,7 +220,7 @@ module maumee_brx #(
   brx_ring u_ring (
     .ring_clk(ring_clk), .ring_rst_n(ring_rst_sync_n),
     .ring_si(ring_si), .ring_cap(ring_cap), .ring_upd(ring_upd), .ring_so(ring_so),
-    .clk(clk), .rst_n(rst_sync_n),
+    .clk(clk), .rst_n(rst_sync_n), .scan_en(scan_en),
     .cfg_sync_threshold(cfg_sync_threshold), .cfg_chan_mask(cfg_chan_mask),
     .cfg_bist_inject(cfg_bist_inject),
     .overrun_count(overrun_count), .queue_drop_count(queue_drop_count),
