@@ -88,8 +88,9 @@ mutate brx_det "// FETCH" "brx_det_fetch u_fetch" "brx_det_fetch_mutant u_fetch"
 # PROOFS
 # Every flop starts at zero, as in sign-off's own equivalence check. Each
 # miter asserts its own induction invariant, so k-induction proves it at a
-# small depth. The detector miter models the clock gate's latch, so it needs
-# multiclock and twice the depth.
+# small depth. Every unit here has bank gates of its own, so each miter
+# reads the gate model in tests/mutants and runs multiclock at twice the
+# depth, and the detector miter also models the detector's gate.
 status=0
 checks=0
 prove() {
@@ -135,12 +136,15 @@ prove() {
   printf '%-8s %-6s %4d s%s\n' "$name" "$verdict" $(( $(date +%s) - start )) "${note:+  $note}"
 }
 
-det_sources="rtl/brx_pkg.sv rtl/brx_det.sv rtl/brx_det_acs.sv rtl/brx_det_fetch.sv rtl/brx_det_trace.sv"
+gate=tests/mutants/clock_gate.sv
+det_sources="rtl/brx_pkg.sv rtl/brx_det.sv rtl/brx_det_acs.sv rtl/brx_det_fetch.sv rtl/brx_det_trace.sv $gate"
 
-prove trace trace off 4 "" rtl/brx_det_trace.sv $build/brx_det_trace_mutant.sv tests/mutants/trace_miter.sv
-prove latency latency off 4 "" rtl/brx_corr_latency.sv $build/brx_corr_latency_mutant.sv \
+prove trace trace on 8 "" rtl/brx_det_trace.sv $build/brx_det_trace_mutant.sv $gate \
+  tests/mutants/trace_miter.sv
+prove latency latency on 8 "" rtl/brx_corr_latency.sv $build/brx_corr_latency_mutant.sv $gate \
   tests/mutants/latency_miter.sv
-prove queue queue off 4 "" rtl/brx_corr_queue.sv $build/brx_corr_queue_mutant.sv tests/mutants/queue_miter.sv
+prove queue queue on 8 "" rtl/brx_corr_queue.sv $build/brx_corr_queue_mutant.sv $gate \
+  tests/mutants/queue_miter.sv
 prove det det on 8 "" $det_sources tests/mutants/det_miter.sv
 prove stale det on 8 "-D FETCH_MUTANT" $det_sources $build/brx_det_mutant.sv $build/brx_det_fetch_mutant.sv \
   tests/mutants/det_miter.sv

@@ -63,7 +63,7 @@ module det_miter (
 `endif
 
   brx_det #(.NSTATES(4)) u_design (
-    .clk(clk_det), .rst_n(rst_n), .clear(clear), .hold(hold),
+    .clk(clk_det), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(1'b0),
     .desc_valid(desc_valid), .desc_ready(desc_ready[0]), .desc_chan(desc_chan),
     .desc_start(desc_start), .desc_stamp(desc_stamp), .desc_foff(desc_foff),
     .desc_quality(desc_quality), .det_rd_req(rd_req[0]), .det_rd_chan(rd_chan[0]),
@@ -79,7 +79,7 @@ module det_miter (
 `else
   brx_det #(.NSTATES(4)) u_mutant (
 `endif
-    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold),
+    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(1'b0),
     .desc_valid(desc_valid), .desc_ready(desc_ready[1]), .desc_chan(desc_chan),
     .desc_start(desc_start), .desc_stamp(desc_stamp), .desc_foff(desc_foff),
     .desc_quality(desc_quality), .det_rd_req(rd_req[1]), .det_rd_chan(rd_chan[1]),

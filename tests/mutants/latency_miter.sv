@@ -13,11 +13,13 @@ module latency_miter (
   logic [15:0] latency_min [2];
 
   brx_corr_latency u_design (
-    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .start(start), .stop(stop),
+    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(1'b0),
+    .start(start), .stop(stop),
     .latency_max(latency_max[0]), .latency_min(latency_min[0]));
 
   brx_corr_latency_mutant u_mutant (
-    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .start(start), .stop(stop),
+    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(1'b0),
+    .start(start), .stop(stop),
     .latency_max(latency_max[1]), .latency_min(latency_min[1]));
 
   // ENVIRONMENT
@@ -80,6 +82,10 @@ module latency_miter (
     assert (distance % DEPTH == 16'(open_count));
     if (held)
       assert (hold_last);
+    // Multiclock induction may stall the clock for its whole depth, so the
+    // clear's effect on held is stated here.
+    if (clear_last)
+      assert (!held);
     if (u_design.reading_valid)
       assert (u_design.reading == u_mutant.reading);
     for (int index = 0; index < DEPTH; index++)

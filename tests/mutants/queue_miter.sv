@@ -15,13 +15,15 @@ module queue_miter (
   logic [15:0] stale_count [2];
 
   brx_corr_queue u_design (
-    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .push(push), .push_data(push_data),
+    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(1'b0),
+    .push(push), .push_data(push_data),
     .ring_wptr(ring_wptr), .desc_valid(desc_valid[0]), .desc_ready(desc_ready),
     .desc_data(desc_data[0]), .queue_drop_count(drop_count[0]),
     .queue_stale_count(stale_count[0]));
 
   brx_corr_queue_mutant u_mutant (
-    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .push(push), .push_data(push_data),
+    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(1'b0),
+    .push(push), .push_data(push_data),
     .ring_wptr(ring_wptr), .desc_valid(desc_valid[1]), .desc_ready(desc_ready),
     .desc_data(desc_data[1]), .queue_drop_count(drop_count[1]),
     .queue_stale_count(stale_count[1]));
@@ -63,6 +65,10 @@ module queue_miter (
       assert (held);
     if (held)
       assert (hold_last);
+    // Multiclock induction may stall the clock for its whole depth, so the
+    // clear's effect on held is stated here.
+    if (clear_last)
+      assert (!held);
     assert (u_design.write_ptr == u_mutant.write_ptr);
     assert (u_design.stored == u_mutant.stored);
     assert (u_design.head_loaded == u_mutant.head_loaded);

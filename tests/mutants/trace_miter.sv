@@ -24,14 +24,14 @@ module trace_miter (
   logic        free [2];
 
   brx_det_trace #(.NSTATES(4)) u_design (
-    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .start(start),
+    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(1'b0), .start(start),
     .best_state(best_state), .half(half), .descending(descending), .header(header),
     .stale(stale), .free(free[0]), .surv_rreq(rreq[0]), .surv_raddr(raddr[0]),
     .surv_rdata(surv_rdata), .out_valid(valid[0]), .out_ready(out_ready),
     .out_data(data[0]), .out_last(last[0]), .busy(busy[0]));
 
   brx_det_trace_mutant #(.NSTATES(4)) u_mutant (
-    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .start(start),
+    .clk(clk), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(1'b0), .start(start),
     .best_state(best_state), .half(half), .descending(descending), .header(header),
     .stale(stale), .free(free[1]), .surv_rreq(rreq[1]), .surv_raddr(raddr[1]),
     .surv_rdata(surv_rdata), .out_valid(valid[1]), .out_ready(out_ready),

@@ -17,6 +17,7 @@ module tb_brx_corr;
   logic rst_n = 1'b0;
   logic clear = 1'b0;
   logic hold = 1'b0;
+  logic scan_en = 1'b0;
   int   cycle = 0;
 
   always #4.3475 clk = ~clk;

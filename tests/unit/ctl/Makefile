@@ -10,7 +10,7 @@ RTL    := $(ROOT)/rtl
 BENCHES := tb_fmt tb_ring tb_mbist
 
 FMT_SRC   := $(RTL)/brx_clock_gate.sv $(RTL)/brx_fmt.sv
-RING_SRC  := $(RTL)/brx_sync.sv $(RTL)/brx_reset_sync.sv $(RTL)/brx_ring.sv
+RING_SRC  := $(RTL)/brx_clock_gate.sv $(RTL)/brx_sync.sv $(RTL)/brx_reset_sync.sv $(RTL)/brx_ring.sv
 MBIST_SRC := $(RTL)/brx_clock_gate.sv $(RTL)/brx_sram_1p.sv $(RTL)/brx_sram_2p.sv \
              $(RTL)/brx_mbist.sv $(SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \

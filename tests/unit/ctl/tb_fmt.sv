@@ -30,7 +30,7 @@ module tb_fmt;
     .clk(clk), .enable(clock_en), .test_enable(1'b0), .gated_clk(clk_fmt));
 
   brx_fmt u_dut (
-    .clk(clk_fmt), .rst_n(rst_n), .clear(clear), .hold(hold),
+    .clk(clk_fmt), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(1'b0),
     .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data), .in_last(in_last),
     .rpt_data(rpt_data), .rpt_valid(rpt_valid), .rpt_last(rpt_last), .rpt_ready(rpt_ready),
     .report_open(report_open), .report_count(report_count), .busy(busy));

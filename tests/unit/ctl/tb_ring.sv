@@ -46,7 +46,7 @@ module tb_ring;
   brx_ring u_ring (
     .ring_clk(ring_clk), .ring_rst_n(ring_rst_sync_n),
     .ring_si(ring_si), .ring_cap(ring_cap), .ring_upd(ring_upd), .ring_so(ring_so),
-    .clk(clk), .rst_n(rst_sync_n),
+    .clk(clk), .rst_n(rst_sync_n), .scan_en(1'b0),
     .cfg_sync_threshold(cfg_sync_threshold), .cfg_chan_mask(cfg_chan_mask),
     .cfg_bist_inject(cfg_bist_inject),
     .overrun_count(status_in[15:0]), .queue_drop_count(status_in[31:16]),

@@ -15,6 +15,8 @@ verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
   -DFUNCTIONAL -GNSTATES="$NSTATES" --top-module tb_brx_det \
   -Mdir "$BUILD/obj_n$NSTATES" -o tb \
   "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$SRAM/RM_IHPSG13_2P_512x16_c2_bm_bist.v" \
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$ROOT/rtl/brx_clock_gate.sv" \
   "$ROOT/rtl/brx_pkg.sv" "$ROOT/rtl/brx_sram_2p.sv" "$ROOT/rtl/brx_det_acs.sv" \
   "$ROOT/rtl/brx_det_fetch.sv" "$ROOT/rtl/brx_det_trace.sv" "$ROOT/rtl/brx_det.sv" \
   "$ROOT/tests/unit/det/tb_brx_det.sv" > "$BUILD/build_n$NSTATES.log" 2>&1

@@ -75,7 +75,7 @@ module tb_brx_det;
   logic [15:0] burst_stale_count;
 
   brx_det #(.NSTATES(NSTATES)) u_det (
-    .clk(clk_det), .rst_n(rst_n), .clear(clear), .hold(hold),
+    .clk(clk_det), .rst_n(rst_n), .clear(clear), .hold(hold), .scan_en(1'b0),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_chan(desc_chan),
     .desc_start(desc_start), .desc_stamp(desc_stamp), .desc_foff(desc_foff),
     .desc_quality(desc_quality),
