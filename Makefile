@@ -209,6 +209,30 @@ mutant-proof:
 mutant-proof-bad:
 	bash scripts/mutant_proof.sh --break
 
+# BANK GATES
+# Every register-bank gate of the synthesized netlist, with the flops behind
+# it. The bad target cuts the first queue entry's gated net and passes only
+# when the check rejects that netlist.
+SYNTH_NETLIST = $(RESULTS)/1_2_yosys.v
+GATES_BAD = build/own/gates-bad/1_2_yosys.v
+
+.PHONY: gate-banks gate-banks-bad
+
+gate-banks:
+	python3 scripts/gate_banks.py --netlist $(SYNTH_NETLIST)
+
+gate-banks-bad:
+	mkdir -p $(dir $(GATES_BAD))
+	awk '/g_entry\[0\]\.u_cg_entry\.u_cell/ { hit = 1 } \
+	  hit && !done && /\.GCLK\(/ { sub(/\.GCLK\(/, ".GCLK(cut_"); done = 1 } { print }' \
+	  $(SYNTH_NETLIST) > $(GATES_BAD)
+	cmp -s $(SYNTH_NETLIST) $(GATES_BAD) && { echo "gate-banks: damage not applied"; exit 1; } || true
+	if python3 scripts/gate_banks.py --netlist $(GATES_BAD) > $(GATES_BAD).log; then \
+	  echo "gate-banks: damaged netlist NOT rejected"; exit 1; \
+	else \
+	  grep "GATES FAIL" $(GATES_BAD).log; echo "gate-banks: damaged netlist rejected as expected"; \
+	fi
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF and scan netlist from the routed database, then the SPEF
 # of each corner, the clock arrivals on it, the hand-off constraints of both
