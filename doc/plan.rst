@@ -124,6 +124,134 @@ synchronizers for the resets. Clock gates (``sg13g2_slgcp_1`` behind
 ``brx_clock_gate``, test enable from ``scan_en``) stop the detector and the
 formatter when they have no burst, and the memory test when idle.
 
+Register-bank gating
+--------------------
+
+Release 1.2 gives each register bank listed below a gate of its own
+(``brx_clock_gate``). The bank's load condition is the enable and
+``scan_en`` the test enable. The hold multiplexers are gone, so the bank's
+flops load on every edge of their gated clock. A gate inside the detector or
+the formatter takes ``clk_det`` or ``clk_fmt`` as its input, and the ring's
+own copies are gated on ``ring_clk``.
+
+==========================================  ========  ===================================  ================  =====  =====
+Gate                                        Clock     Enable                               Bank              Gates  Flops
+==========================================  ========  ===================================  ================  =====  =====
+``u_corr.u_queue.g_entry[i].u_cg_entry``    clk       ``run & take``, ``write_ptr == i``   ``stored_entry``  64     41
+``u_corr.u_latency.g_start[i].u_cg_start``  clk       ``run & start``, ``write_ptr == i``  ``stored_start``  20     16
+``u_corr.u_latency.u_cg_reading``           clk       ``run & stop``                       ``reading``       1      16
+``u_fmt.g_word[i].u_cg_word``               clk_fmt   ``push``, ``write_ptr == i``         ``stored_word``   9      33
+``u_det.u_trace.u_cg_bits``                 clk_det   ``arrived``                          ``bits``          1      256
+``u_det.u_trace.u_cg_report``               clk_det   report load or shift                 ``report``        1      288
+``u_ring.u_cg_cfg_send``                    ring_clk  ``cfg_start``                        ``cfg_send``      1      76
+``u_ring.u_cg_cfg_copy``                    clk       ``cfg_load | ~ring_up``              ``cfg_copy``      1      76
+``u_ring.u_cg_status_snap``                 clk       ``status_send``                      ``status_snap``   1      136
+``u_ring.u_cg_status_ring``                 ring_clk  ``status_load``                      ``status_ring``   1      136
+==========================================  ========  ===================================  ================  =====  =====
+
+The hundred gates hold 4,225 flops. With the unit gates (``u_cg_det``,
+``u_cg_fmt``, ``u_cg_bist``) the netlist of ``make synth`` at commit bd83cce
+has 103 ``sg13g2_slgcp_1`` and the flop counts above behind them
+(``make gate-banks``). It has the same 7,383 flops as release 1.1 and 32,250
+logic cells, buffers and ties aside, against 39,888 in run S6.
+
+Most enables are a register or a pointer compare. Three go deeper, and each
+stays gated because its release 1.1 path had room to spare at the slow corner.
+
+- The queue's ``push`` comes from the state word's read register through the
+  end-entry add and the compare with ``ring_wptr``. In release 1.1 that path
+  reached the entries' hold multiplexers with 1.589 ns of setup slack. It now
+  ends at 64 ``GATE`` pins, which see the clock earlier by the insertion delay
+  of their subtree (about 0.96 ns for a five-stage subtree, less once the
+  entries are grouped).
+- The report register's enable takes ``out_ready`` from the formatter, which
+  decodes it from the FIFO fill, its own pop and ``hold``, never from
+  ``rpt_ready``. Its capture slack was 2.112 ns.
+- The FIFO word enable is ``in_valid & in_ready`` with the same decode. Its
+  capture slack was 2.640 ns.
+
+The ring reset's return to defaults enters the enable of ``cfg_copy``, so it
+still reaches every flop in one cycle, and ``rst_n`` stays on the flops.
+``status_ring`` keeps ``ring_rst_n`` the same way. The gated banks have no
+synchronous clear of their own.
+
+These banks of 16 flops or more stay on their ungated clock. The flop counts
+and slacks are those of release 1.1 (run S6, slow corner).
+
+====================================  =====  ============================================================================
+Bank                                  Flops  Reason
+====================================  =====  ============================================================================
+``u_fmt.report_count``                   16  enable contains ``rpt_ready`` (accepted last word)
+``u_ring.held_cfg``                      76  enable from ``ring_cap`` and ``ring_upd``
+``u_ring.shift_reg``                    212  enable from ``ring_cap`` and ``ring_upd``
+``u_corr.u_queue.desc_data``             41  launches the worst path of release 1.1 (+0.606 ns, ``GATE`` of ``u_cg_det``)
+``u_corr.u_latency.cycle_count``         16  loads in every cycle outside the memory test
+``u_fmt.rpt_data``                       32  port register, enable from ``rpt_ready``, capture slack 0.768 ns
+``u_chan.fbuf_wdata``                    32  no load enable, loads in every cycle
+``u_chan.pdl_wdata``                     24  no load enable, loads in every cycle
+``u_chan.tag_count``                     27  no load enable, loads in every cycle
+``u_chan.u_fe.x_first``                  18  no load enable, loads in every cycle
+``u_chan.u_fe.x_second``                 18  no load enable, loads in every cycle
+``u_chan.u_fe.y_first``                  18  no load enable, loads in every cycle
+``u_chan.u_fe.y_second``                 18  no load enable, loads in every cycle
+``u_chan.u_fe.z_first``                  16  no load enable, loads in every cycle
+``u_chan.u_fe.z_second``                 16  no load enable, loads in every cycle
+``u_chan.u_mult_a.product``              33  no load enable, loads in every cycle
+``u_chan.u_mult_a.x_q``                  17  no load enable, loads in every cycle
+``u_chan.u_mult_a.y_q``                  16  no load enable, loads in every cycle
+``u_chan.u_mult_b.product``              33  no load enable, loads in every cycle
+``u_chan.u_mult_b.x_q``                  17  no load enable, loads in every cycle
+``u_chan.u_mult_b.y_q``                  16  no load enable, loads in every cycle
+``u_cor_hist.rdata``                     64  no load enable, loads in every cycle
+``u_cor_st.rdata``                       64  no load enable, loads in every cycle
+``u_fft_buf.rdata``                      32  no load enable, loads in every cycle
+``u_pfb_dl.rdata``                       32  no load enable, loads in every cycle
+``u_slot0.rdata``                        64  no load enable, loads in every cycle
+``u_slot1.rdata``                        64  no load enable, loads in every cycle
+``u_slot2.rdata``                        64  no load enable, loads in every cycle
+``u_surv.rdata``                         16  no load enable, loads in every cycle
+``u_chan.acc_i``                         32  loads under an enable, outside the release 1.2 list
+``u_chan.acc_q``                         32  loads under an enable, outside the release 1.2 list
+``u_chan.lower_re``                      16  loads under an enable, outside the release 1.2 list
+``u_chan.overrun_count``                 16  loads under an enable, outside the release 1.2 list
+``u_chan.u_fe.held_a``                   30  loads under an enable, outside the release 1.2 list
+``u_chan.u_fe.partial``                  26  loads under an enable, outside the release 1.2 list
+``u_chan.upper_in``                      32  loads under an enable, outside the release 1.2 list
+``u_chan.upper_out``                     32  loads under an enable, outside the release 1.2 list
+``u_corr.hist_select_q``                 16  loads under an enable, outside the release 1.2 list
+``u_corr.inst_mask``                     64  loads under an enable, outside the release 1.2 list
+``u_corr.newest_part_q``                 24  loads under an enable, outside the release 1.2 list
+``u_corr.score_part_q``                  16  loads under an enable, outside the release 1.2 list
+``u_corr.since_last``                    16  loads under an enable, outside the release 1.2 list
+``u_corr.since_prev``                    16  loads under an enable, outside the release 1.2 list
+``u_corr.slot_addr``                     27  loads under an enable, outside the release 1.2 list
+``u_corr.st_state_q``                    40  loads under an enable, outside the release 1.2 list
+``u_corr.tag_base``                      21  loads under an enable, outside the release 1.2 list
+``u_corr.total_part_q``                  24  loads under an enable, outside the release 1.2 list
+``u_corr.u3_state``                      33  loads under an enable, outside the release 1.2 list
+``u_corr.u_latency.latency_max``         16  loads under an enable, outside the release 1.2 list
+``u_corr.u_latency.latency_min``         16  loads under an enable, outside the release 1.2 list
+``u_corr.u_queue.queue_drop_count``      16  loads under an enable, outside the release 1.2 list
+``u_corr.u_queue.queue_stale_count``     16  loads under an enable, outside the release 1.2 list
+``u_det.acs_header``                     32  loads under an enable, outside the release 1.2 list
+``u_det.burst_stale_count``              16  loads under an enable, outside the release 1.2 list
+``u_det.detect_cycles``                  24  loads under an enable, outside the release 1.2 list
+``u_det.queued_header``                  32  loads under an enable, outside the release 1.2 list
+``u_det.read_header``                    32  loads under an enable, outside the release 1.2 list
+``u_det.u_acs.bm``                       19  loads under an enable, outside the release 1.2 list
+``u_det.u_fetch.slot``                  320  loads under an enable, outside the release 1.2 list
+``u_det.u_trace.issue_header``           32  loads under an enable, outside the release 1.2 list
+``u_det.u_trace.trace_header``           32  loads under an enable, outside the release 1.2 list
+``u_fmt.skid_data``                      32  loads under an enable, outside the release 1.2 list
+====================================  =====  ============================================================================
+
+The 33 banks marked "outside the release 1.2 list" (1,148 flops) load under
+an enable and meet the size rule, but the release 1.2 plan does not name
+them. Ten of them (571 flops) are in the detector and the formatter, behind
+``u_cg_det`` and ``u_cg_fmt``, and already stop between slots. The other 23
+(577 flops) in the channelizer and the correlator run on ``clk``. They stay
+as they are in this release.
+
 Size and NSTATES
 ----------------
 
