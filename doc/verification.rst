@@ -379,6 +379,26 @@ S5 (commit bf204ba) and 41.62 s in the release run on S6's build, which
 had three timing sessions running beside it. The 40 s is therefore met
 only with little room.
 
+The register-bank gates of release 1.2 (commit bd83cce) keep every run
+passing with the same workload figures, but they more than double the
+simulation time. On the same machine and within ten minutes of each other,
+``signoff run signoff/maumee_brx.toml --only bench`` gave
+``rtl_simulation_s`` of 29.5 s for the release 1.1 RTL and 62.3 s and
+65.5 s for bd83cce, 80.0 s with the mutant runs of other sessions beside
+it. ``make bench`` took 22.9 s and 78.2 s of processor time, because the
+kit's own model of the gate is slower still.
+
+The cause is the number of gated clocks, not their order. We built the
+bench of ``make bench`` for both RTL versions with the gate written as a
+latch and an AND, and counted the simulator's passes with probes on the
+``resets`` run. Both make 7.49 million trigger evaluations and 1.87 million
+register-update passes, so the gates add no delta cycles. Each pass costs more,
+because every gate adds an edge to test, a latch to update and a register
+block to check. Callgrind counts 24.2 billion instructions for the gated
+version against 14.1 billion, and removing the gates of one unit at a time
+saved time in proportion to their number. No change to the RTL that keeps
+the gates and the function was found to bring the bench back under 40 s.
+
 Mutants
 ~~~~~~~
 
