@@ -163,7 +163,10 @@ stays gated because its release 1.1 path had room to spare at the slow corner.
   reached the entries' hold multiplexers with 1.589 ns of setup slack. It now
   ends at 64 ``GATE`` pins, which see the clock earlier by the insertion delay
   of their subtree (about 0.96 ns for a five-stage subtree, less once the
-  entries are grouped).
+  entries are grouped). On the synthesized netlist of bd83cce (OpenSTA, slow
+  corner, ideal clocks, no wires) it arrives at 2.98 ns with 5.32 ns of
+  slack, against 4.85 ns at the ``GATE`` pin of ``u_cg_det``. The placed and
+  routed run must confirm it.
 - The report register's enable takes ``out_ready`` from the formatter, which
   decodes it from the FIFO fill, its own pop and ``hold``, never from
   ``rpt_ready``. Its capture slack was 2.112 ns.
