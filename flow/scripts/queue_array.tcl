@@ -14,7 +14,8 @@ set entries [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {![regexp {^u_corr\.u_queue\.g_entry\[(\d+)\]\.} $name -> entry]} continue
-  if {![[$inst getMaster] isSequential]} continue
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match sg13g2_*lgcp_* [$master getName]]} continue
   dict lappend entries $entry $inst
 }
 if {[dict size $entries] != 64} {
