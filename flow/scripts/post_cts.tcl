@@ -152,6 +152,8 @@ foreach hookup $hookups {
 # grouped by eights within 80 um and get a buffer each. The tree builder
 # hangs some registers of sparse gated branches on a leaf several hundred
 # microns from its buffer, and their clock pins then exceed 150 ps of slew.
+# The buffer is at least sg13g2_buf_4, because sg13g2_buf_2 still left
+# sixteen pins over that limit.
 set reach [expr {$::env(BRX_CLOCK_SINK_REACH) * $dbu}]
 set far_by_net [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -193,7 +195,7 @@ dict for {net_name sinks} $far_by_net {
       lappend load_pins [get_pins $pin]
     }
     set count [llength $group]
-    set cell [buffer_for [expr {[pin_load $load_pins] + 0.0002 * 80 * $count / 2}]]
+    set cell [buffer_for [expr {max(0.061, [pin_load $load_pins] + 0.0002 * 80 * $count / 2)}]]
     insert_buffer -buffer_cell $cell -load_pins $load_pins \
       -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
       -buffer_name clock_sink_buf -net_name clock_sink
@@ -212,7 +214,7 @@ estimate_parasitics -placement
 # more than BRX_CLOCK_WINDOW ns from the register mean (slow, estimated) is
 # moved. An early one gets sg13g2_buf_2 stages ahead of its clock input. A
 # late one is hung through a buffer on an earlier net of its own branch, the
-# nearest within 400 um with a free load, which must not be below it.
+# nearest within 800 um with a free load, which must not be below it.
 set window $::env(BRX_CLOCK_WINDOW)
 
 proc clk_register_mean {} {
@@ -409,20 +411,23 @@ proc balance_clock {kind window} {
   foreach entry $late {
     lassign $entry inst input offset input_arrival
     set own [[$inst findITerm [expr {$kind eq "gates" ? "GCLK" : "X"}]] getNet]
-    set target [expr {$input_arrival - $offset - 0.12}]
+    # The tap buffer and its wire are taken as 0.1 ns and 0.2 ns a millimetre.
+    set wanted [expr {$input_arrival - $offset}]
     lassign [$input getAvgXY] found x y
     set best ""
     set best_distance 1e12
     foreach candidate [branch_nets [$input getNet]] {
       lassign $candidate net arrival net_x net_y
-      if {$net eq $own || $arrival > $target + 0.05 || $arrival < $target - 0.2} continue
+      if {$net eq $own} continue
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      set predicted [expr {$arrival + 0.1 + 0.2e-3 * [microns $distance]}]
+      if {$predicted > $wanted + 0.05 || $predicted < $wanted - 0.1} continue
       set loads [input_loads $net]
       if {[dict exists $taken $net]} {
         incr loads [dict get $taken $net]
       }
       if {$loads >= 8} continue
-      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-      if {$distance < $best_distance && $distance < 400 * $::dbu} {
+      if {$distance < $best_distance && $distance < 800 * $::dbu} {
         set best [list $net $net_x $net_y]
         set best_distance $distance
       }
@@ -449,7 +454,9 @@ proc balance_clock {kind window} {
   # branches it would slow.
   foreach entry $reconnect {
     lassign $entry inst input net tap_x tap_y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins [$inst getName]/[[$input getMTerm] getName]]] \
+    lassign [$input getAvgXY] found x y
+    set cell [buffer_for [expr {0.01 + 0.0002 * [microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]}]]
+    insert_buffer -buffer_cell $cell -load_pins [list [get_pins [$inst getName]/[[$input getMTerm] getName]]] \
       -location [list [microns $tap_x] [microns $tap_y]] -buffer_name clock_balance_tap -net_name clock_balance
   }
   estimate_parasitics -placement
