@@ -84,7 +84,7 @@ foreach clock {clk ring_clk} {
 
 # CELLS BY KIND
 # Cells inserted after the tree carry the names that post_cts.tcl gives them.
-set patch_prefixes {sram_clock_buf sram_clock_tap clock_sink_buf port_clock_buf port_clock_tap gate_clock_buf gate_clock_tap}
+set patch_prefixes {sram_clock_buf sram_clock_tap clock_sink_buf port_clock_buf port_clock_tap clock_delay_buf clock_balance_tap}
 foreach clock {clk ring_clk} {
   set by_master [dict create]
   set gates 0
@@ -96,6 +96,10 @@ foreach clock {clk ring_clk} {
       incr gates
       continue
     }
+    if {[string match clkload* $name]} {
+      dict incr by_master "$master (dummy load)"
+      continue
+    }
     dict incr by_master $master
     foreach prefix $patch_prefixes {
       if {[string match ${prefix}* $name]} {
@@ -105,11 +109,16 @@ foreach clock {clk ring_clk} {
   }
   set total 0
   set text {}
+  set loads 0
   foreach master [lsort [dict keys $by_master]] {
-    incr total [dict get $by_master $master]
+    if {[string match "* (dummy load)" $master]} {
+      incr loads [dict get $by_master $master]
+    } else {
+      incr total [dict get $by_master $master]
+    }
     lappend text "$master [dict get $by_master $master]"
   }
-  puts "TREE $corner $clock buffers $total ([join $text {, }]) gates $gates"
+  puts "TREE $corner $clock buffers $total dummy loads $loads ([join $text {, }]) gates $gates"
   set text {}
   foreach key [lsort [dict keys $patches]] {
     lappend text "$key [dict get $patches $key]"
