@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below has the case that failed, the
 fix now in the plan, and the test or run that covers it. A second review of
-the plan added the R2 cases. Test names are runs of the top-level testbench
+the plan added the R2 cases, and a review of the release 1.2 power recovery
+added DR11 to DR14. Test names are runs of the top-level testbench
 (``+test=NAME``), unit benches are under ``tests/unit``, and flow runs are in
 ``runs/``.
 
@@ -56,4 +57,18 @@ R2-4      high      Windows that close together expose a        The workload has
 R2-5      medium    An asynchronous ring reset changes held     The handshake data registers have no reset. The  ``resets``, ``tests/unit/ctl``
                     data while the compute side copies it.      copies are reloaded and sent only after the
                                                                 minimum length of the reset.
+DR11      high      Gating the queue head ``desc_data`` would   Banks that launch or capture a path with under   setup goal of at least +0.2 ns at slow in
+                    delay the launch of release 1.1's worst     1.0 ns of setup slack at slow in release 1.1     the sign-off configuration, release run
+                    path (+0.606 ns, into the ``GATE`` pin of   stay ungated, ``desc_data`` and ``ring_wptr``
+                    ``u_cg_det``) by about 0.43 ns.             among them.
+DR12      medium    A gate hung on the tree like a flop trails  Each gate's lateness is reported after the tree  spread limit of ``make clock-report-final``
+                    the register mean by at least 0.39 ns, and  and balanced by the step after it. Port          (0.35 ns, with ``clock-report-final-bad``),
+                    gated port registers cannot be pulled back  registers and banks enabled from a port stay     sign-off's port skew
+                    within the port skew limit.                 ungated.
+DR13      medium    An entry's 41 flops spread over about       The queue is placed as an array of entry tiles   ``make clock-tree-report`` after the tree
+                    600 um, so each entry gate needs a subtree  with each gate in its tile before global         (stages, subtree delay and lateness per
+                    of about five stages.                       placement (``flow/scripts/queue_array.tcl``).    gate)
+DR14      medium    The power targets left out the flop clock   Clock group at most 17 mW and total at most      ``clock_power_mw`` and ``power_mw`` goals,
+                    power that gating saves, so 20 mW did not   47 mW, sequential group reported, baseline       run B1, release run
+                    test the tree.                              measured on release 1.1 (run B1).
 ========  ========  ==========================================  ===============================================  ==========================================
