@@ -61,12 +61,15 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/macro_pins.tcl
 
 # CLOCK TREE
 # Leaves are clustered by 8 because the kit limits every output, on clock
-# nets too, to a fanout of 8. The trunk gets a buffer every 100 um. The
+# nets too, to a fanout of 8. The trunk gets a buffer every 200 um. The
 # leaves are driven by sg13g2_buf_4 and only the root by sg13g2_buf_16, and
 # no dummy loads are added, because the clock network is most of the power.
+# The tree builder's own balancing of the gated branches delayed the whole
+# register tree to 5.0 ns at slow, so it is turned off and post_cts.tcl
+# hangs each gate where its registers arrive with the others.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+  -distance_between_buffers 200 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export BRX_SDC = $(FLOW_DIR)/constraints/maumee_brx.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl

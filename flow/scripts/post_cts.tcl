@@ -212,9 +212,11 @@ estimate_parasitics -placement
 # The tree builder balances gated branches and distant clusters only
 # roughly. Each clock gate, then each leaf buffer, whose registers arrive
 # more than BRX_CLOCK_WINDOW ns from the register mean (slow, estimated) is
-# moved. An early one gets sg13g2_buf_2 stages ahead of its clock input. A
-# late one is hung through a buffer on an earlier net of its own branch, the
-# nearest within 800 um with a free load, which must not be below it.
+# moved. A late one, or an early gate, is hung through a buffer on another
+# net of its own branch that gives the right arrival, the nearest within
+# 800 um with a free load and not below it. An early leaf, or a gate with no
+# such net, gets sg13g2_buf_2 stages ahead of its clock input. Gates are
+# balanced twice, because a gate behind another moves with it.
 set window $::env(BRX_CLOCK_WINDOW)
 
 proc clk_register_mean {} {
@@ -397,14 +399,16 @@ proc balance_clock {kind window} {
     if {$below eq ""} continue
     set offset [expr {$below - $mean}]
     set input_pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
-    if {$offset < -$window} {
+    if {$offset < -$window && $kind eq "gates"} {
+      lappend late [list $inst $input $offset [get_property $input_pin arrival_max_rise]]
+    } elseif {$offset < -$window} {
       lappend early [list $inst $input $offset $pins]
     } elseif {$offset > $window && $only_registers} {
       lappend late [list $inst $input $offset [get_property $input_pin arrival_max_rise]]
     }
   }
 
-  # Late ones onto earlier nets
+  # Late ones, and early gates, onto other nets
   set moved 0
   set reconnect {}
   set taken [dict create]
@@ -431,6 +435,10 @@ proc balance_clock {kind window} {
         set best [list $net $net_x $net_y]
         set best_distance $distance
       }
+    }
+    if {$best eq "" && $offset < 0} {
+      lappend early [list $inst $input $offset {}]
+      continue
     }
     if {$best eq ""} {
       utl::warn FLW 212 [format "clock balance: %s %+.3f ns late, no earlier net of its branch" [$inst getName] $offset]
@@ -465,7 +473,7 @@ proc balance_clock {kind window} {
   set delayed 0
   foreach entry $early {
     lassign $entry inst input offset pins
-    set stages [expr {min(4, max(1, round(-$offset / 0.1)))}]
+    set stages [expr {min($kind eq "gates" ? 12 : 4, max(1, round(-$offset / 0.1)))}]
     if {$kind eq "gates"} {
       lassign [$input getAvgXY] found x y
       set pins [list [get_pins [$inst getName]/[[$input getMTerm] getName]]]
@@ -524,6 +532,7 @@ foreach round {1 2 3} {
   if {$upsized == 0} break
 }
 
+balance_clock gates $window
 balance_clock gates $window
 balance_clock leaves $window
 
