@@ -215,7 +215,8 @@ estimate_parasitics -placement
 # moved. A late one, or an early gate, is hung through a buffer on another
 # net of its own branch that gives the right arrival, the nearest within
 # 800 um with a free load and not below it. An early leaf, or a gate with no
-# such net, gets sg13g2_buf_2 stages ahead of its clock input. Gates are
+# such net, gets buffer stages ahead of its clock input, the last one an
+# sg13g2_buf_4 where it drives registers. Gates are
 # balanced twice, because a gate behind another moves with it.
 set window $::env(BRX_CLOCK_WINDOW)
 
@@ -489,7 +490,8 @@ proc balance_clock {kind window} {
       set y [expr {$sum_y / [llength $pins]}]
     }
     for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+      set cell [expr {$stage == 0 && [llength $pins] > 1 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+      insert_buffer -buffer_cell $cell -load_pins $pins \
         -location [list [microns $x] [microns $y]] -buffer_name clock_delay_buf -net_name clock_delay
       set buffer [[driver_of [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
       set pins [list [get_pins [$buffer getName]/A]]
