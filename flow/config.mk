@@ -64,12 +64,12 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/macro_pins.tcl
 # nets too, to a fanout of 8. The trunk gets a buffer every 200 um. The
 # leaves are driven by sg13g2_buf_4 and only the root by sg13g2_buf_16, and
 # no dummy loads are added, because the clock network is most of the power.
-# The tree builder's own balancing of the gated branches delayed the whole
-# register tree to 5.0 ns at slow, so it is turned off and post_cts.tcl
-# hangs each gate where its registers arrive with the others.
+# The tree builder balances the gated branches against the register tree
+# itself. Without that (-no_insertion_delay) the gates behind u_cg_det and
+# u_cg_fmt arrived up to 1.8 ns late with no earlier net in their branch.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 200 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load -no_insertion_delay
+  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export BRX_SDC = $(FLOW_DIR)/constraints/maumee_brx.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl

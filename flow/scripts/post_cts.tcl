@@ -216,8 +216,9 @@ estimate_parasitics -placement
 # net of its own branch that gives the right arrival, the nearest within
 # 800 um with a free load and not below it. An early leaf, or a gate with no
 # such net, gets buffer stages ahead of its clock input, the last one an
-# sg13g2_buf_4 where it drives registers. Gates are
-# balanced twice, because a gate behind another moves with it.
+# sg13g2_buf_4 where it drives registers. Gates and
+# leaves are balanced twice, because a gate behind another moves with it
+# and a moved tap slows the net it hangs on.
 set window $::env(BRX_CLOCK_WINDOW)
 
 proc clk_register_mean {} {
@@ -536,6 +537,7 @@ foreach round {1 2 3} {
 
 balance_clock gates $window
 balance_clock gates $window
+balance_clock leaves $window
 balance_clock leaves $window
 
 # PORT REGISTER CLOCKS
