@@ -80,6 +80,9 @@ export BRX_CLOCK_SINK_REACH = 150
 # Gates and leaf buffers whose registers arrive further than this (ns, slow)
 # from the register mean are moved after the tree
 export BRX_CLOCK_WINDOW = 0.12
+# Reach (um) of a moved leaf or gate to its new tap, and leaf passes
+export BRX_CLOCK_TAP_REACH = 1500
+export BRX_CLOCK_LEAF_PASSES = 1
 
 # TIMING REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl

@@ -214,11 +214,11 @@ estimate_parasitics -placement
 # more than BRX_CLOCK_WINDOW ns from the register mean (slow, estimated) is
 # moved. A late one, or an early gate, is hung through a buffer on another
 # net of its own branch that gives the right arrival, the nearest within
-# 800 um with a free load and not below it. An early leaf, or a gate with no
+# BRX_CLOCK_TAP_REACH um with a free load and not below it. An early leaf, or a gate with no
 # such net, gets buffer stages ahead of its clock input, the last one an
-# sg13g2_buf_4 where it drives registers. Gates and
-# leaves are balanced twice, because a gate behind another moves with it
-# and a moved tap slows the net it hangs on.
+# sg13g2_buf_4 where it drives registers. Gates are
+# balanced twice, because a gate behind another moves with it, and leaves
+# BRX_CLOCK_LEAF_PASSES times.
 set window $::env(BRX_CLOCK_WINDOW)
 
 proc clk_register_mean {} {
@@ -433,7 +433,7 @@ proc balance_clock {kind window} {
         incr loads [dict get $taken $net]
       }
       if {$loads >= 8} continue
-      if {$distance < $best_distance && $distance < 800 * $::dbu} {
+      if {$distance < $best_distance && $distance < $::env(BRX_CLOCK_TAP_REACH) * $::dbu} {
         set best [list $net $net_x $net_y]
         set best_distance $distance
       }
@@ -537,8 +537,9 @@ foreach round {1 2 3} {
 
 balance_clock gates $window
 balance_clock gates $window
-balance_clock leaves $window
-balance_clock leaves $window
+for {set pass 0} {$pass < $::env(BRX_CLOCK_LEAF_PASSES)} {incr pass} {
+  balance_clock leaves $window
+}
 
 # PORT REGISTER CLOCKS
 # A port register that the tree clocks more than 0.2 ns after the register
