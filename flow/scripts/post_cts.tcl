@@ -214,10 +214,10 @@ estimate_parasitics -placement
 # more than BRX_CLOCK_WINDOW ns from the register mean (slow, estimated) is
 # moved. A late one, or an early gate, is hung through a buffer on another
 # net of its own branch that gives the right arrival, the nearest within
-# BRX_CLOCK_TAP_REACH um with a free load and not below it. An early leaf, or a gate with no
-# such net, gets buffer stages ahead of its clock input, the last one an
-# sg13g2_buf_4 where it drives registers. Gates are
-# balanced twice, because a gate behind another moves with it, and leaves
+# BRX_CLOCK_TAP_REACH um with a free load and not below it. An early leaf,
+# or a gate with no such net, gets buffer stages ahead of its clock input,
+# the last one an sg13g2_buf_4 where it drives registers. Gates are balanced
+# twice, because a gate behind another moves with it, and leaves
 # BRX_CLOCK_LEAF_PASSES times.
 set window $::env(BRX_CLOCK_WINDOW)
 
