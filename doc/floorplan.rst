@@ -211,35 +211,59 @@ land 100 to 190 um from the pin after legalization.
 Clock tree
 ----------
 
-The tree builder clusters the leaves by eight and puts a buffer every
-100 um on the trunk, because the kit's fanout limit of 8 holds on clock
-nets too. Two scripts around it change what it builds:
+Most of the block's power is in the clock network, so the tree is built for
+load rather than for drive. The tree builder clusters the leaves by eight,
+because the kit's fanout limit of 8 holds on clock nets too, and drives
+each cluster with a ``sg13g2_buf_4``. Inside the tree it chooses among
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``, only the root is a
+``sg13g2_buf_16``, the trunk gets a buffer every 200 um, and no dummy loads
+are added. Release 1.1 let the builder choose freely, and it used
+``sg13g2_buf_16`` at every level with 536 dummy loads (run B1).
 
-- ``flow/scripts/pre_cts.tcl`` takes the SRAM clock pins off the clock.
-  ``flow/scripts/post_cts.tcl`` then drives the clock pins of each SRAM from
-  a ``sg13g2_buf_16`` placed at them. The buffer is fed from the nearest
-  trunk buffer whose output arrives at least ``BRX_SRAM_CLOCK_ADVANCE``
-  (1.0 ns) plus one buffer delay ahead of the mean register arrival at the
-  slow corner. The SRAM inputs need up to
+About a hundred register-bank gates hang below the clock. The tree builder
+treats each gate as a sink with the delay of its own subtree and delays the
+register tree to match, which it does only roughly. Several scripts around
+it place the gates and finish the balance:
+
+- ``flow/scripts/queue_array.tcl`` places the descriptor queue before global
+  placement as 64 tiles of 76 x 101 um, one entry of 41 flops in each, in
+  four columns on every other row with the entry's gate in the middle
+  (``BRX_QUEUE_REGION``, 16 columns). Placement would otherwise keep the 64
+  flops of each bit together and spread an entry over about 600 um.
+- ``flow/scripts/pre_cts.tcl`` moves every other gate to the centroid of
+  the registers it clocks and takes the SRAM clock pins off the clock.
+- ``flow/scripts/post_cts.tcl`` drives the clock pins of each SRAM from a
+  buffer at the SRAM, fed through a buffer at the nearest tree buffer whose
+  output arrives at least ``BRX_SRAM_CLOCK_ADVANCE`` (1.0 ns) plus one
+  buffer delay ahead of the register mean at slow. The SRAM inputs need up to
   1.05 ns of hold at slow and have about 5 ns of setup slack, while the read
-  paths bind. Clocking the SRAMs early moves that time to the read paths and
-  removes the SRAM hold fixes.
-- The builder connects some registers of sparse gated branches
-  (``clk_bist``, ``clk_det``) to a leaf several hundred microns away. In run
-  F1 this gave up to 307 ps of clock-pin slew at the typical corner.
-  ``post_cts.tcl`` groups each register further than
-  ``BRX_CLOCK_SINK_REACH`` (150 um) from its clock driver by eights within
-  80 um and gives each group a ``sg13g2_buf_16``.
-- A port register is one that an input reaches through buffers at its
-  ``D`` pin, or that drives an output through buffers. ``post_cts.tcl``
-  hangs each port register of ``clk`` that arrives more than 0.2 ns after
-  the register mean (estimated) on an earlier net of its own branch, 0.35 to
-  0.65 ns before the mean, through a ``sg13g2_buf_16`` at the register and
-  one at the tap. A tap takes new loads only up to the fanout limit of 8.
-  In run S4 five registers moved, and the port skew was 0.210 ns at slow. In run S2 the sparse ``clk_bist`` branch put
-  ``bist_fail[2]`` 0.71 ns after the mean at slow once extracted, over the
-  port skew limit of 0.5 ns, while the estimate after the tree had read it
-  only 0.43 ns late.
+  paths bind, so the early clock moves time to the read paths. Both buffers
+  are sized to their load (pins and wire at 0.2 fF/um).
+- Registers further than ``BRX_CLOCK_SINK_REACH`` (150 um) from their clock
+  driver are grouped by eights within 80 um and get a buffer each, at least
+  a ``sg13g2_buf_4``. The builder still hangs some registers of sparse
+  branches on distant leaves.
+- A clock buffer whose loads see more than 0.1 ns of slew at slow is made
+  one size stronger, in up to three rounds. Some inner nets of the lean
+  tree ended with slow edges that delayed their leaves by up to 0.3 ns.
+- The balance step moves every gate, then every leaf buffer, whose
+  registers arrive more than ``BRX_CLOCK_WINDOW`` (0.12 ns) from the
+  register mean at slow. A late one, or an early gate, is hung through a
+  buffer sized to its wire on another net of its own branch (never outside
+  its gate) whose arrival, with 0.1 ns for the buffer and 0.2 ns per mm of
+  wire, puts it at the mean. The new tap is the nearest such point within
+  ``BRX_CLOCK_TAP_REACH`` (1500 um) that has a free load. An early leaf gets
+  buffer stages ahead of its registers instead.
+- A port register that arrives more than 0.2 ns after the register mean is
+  hung on an earlier net of its own branch, 0.35 to 0.65 ns before the mean,
+  through a buffer at the register and one at the tap, as in release 1.1.
+
+``make cts`` writes ``clocks_cts.txt`` (arrival, spread and clock-pin slew
+at each corner) and ``clock_tree_cts.txt`` (buffers by size, dummy loads,
+patches, stages, insertion delay and, for every gate, its stages, subtree
+delay and lateness, from ``flow/scripts/report_clock_tree.tcl``).
+``make signoff`` writes both again on the final layout and fails if the
+register arrival spread of ``clk`` at slow is over 0.35 ns.
 
 Timing is then repaired once with the tree built. Hold repair works to a
 margin of 0.05 ns, and ``repair_design`` runs again after it so that no

@@ -1,0 +1,61 @@
+C1: clock tree trials on the gated placement
+============================================
+
+With the register-bank gates in the RTL (commit bd83cce, merged in
+2147b39), we built the tree again and again on one placement and judged each
+try after the tree, before routing. The placement is run P2
+(``make cts`` on commit 175c960, the queue placed as an array of entry
+tiles). Each trial copied P2's ``3_place.odb`` and ran the flow's clock tree
+stage (``do-cts``, which includes ``pre_cts.tcl`` and ``post_cts.tcl``) at
+the commit named, then ``make clock-report``, ``make clock-tree-report`` and
+a power estimate: OpenSTA's ``report_power`` at typical with placement
+parasitics and the workload activity of S6, which names most nets of this
+netlist but not the new gate enables, so the gated groups are only
+indicative. The same estimate on S6's final database gave 64.6 mW and
+30.5 mW for the clock group, against sign-off's 64.69 and 30.48 mW.
+
+Figures are at slow, estimated, for the registers of ``clk``.
+
+=====  ========  ===================================================  ========  ========  ==========  ========  ==========
+Trial  Commit    Tree and balance                                     Mean      Spread    Slew over   Clock     Setup
+                                                                      (ns)      (ns)      150 ps      (mW)      (ns)
+=====  ========  ===================================================  ========  ========  ==========  ========  ==========
+A      72dccda   builder's balancing, buffer every 100 um, balance    5.078     0.766     349         14.6      -1.721
+                 with 800 um reach
+B      72dccda   as A, buffer every 200 um                            4.778     0.718     356         14.7      -0.294
+C      3c305c4   no insertion delay (``-no_insertion_delay``), 100 um 3.525     1.739     742         13.7      -0.158
+D      3c305c4   as C, 200 um                                         3.173     1.546     734         13.5      -0.106
+E      72a1e7e   as D, early gates hung on later nets                 2.989     0.991     406         13.5      -0.073
+G      ed62979   as B, delay stages end in ``sg13g2_buf_4``           4.780     0.722     0           14.7      -0.274
+H      8f9f693   as G, leaves balanced twice                          4.784     0.650     0           15.1      -0.286
+I      70f0ce2   as G, tap reach 1500 um, leaves once                 4.778     0.491     0           15.0      -0.274
+J      70f0ce2   as I, leaves twice                                   4.782     0.503     0           15.4      -0.286
+=====  ========  ===================================================  ========  ========  ==========  ========  ==========
+
+The setup column is the flow's worst slack after the repair in
+``post_cts.tcl``, with ``scan_en`` and ``test_mode`` free as the flow leaves
+them.
+
+What we learned:
+
+- The tree builder's own balancing of gated branches delays the whole
+  register tree to match the deepest gated subtree. The gates behind
+  ``u_cg_det`` (traceback bits and report) sit 13 stages down, so the
+  register mean moved from 3.1 to 4.8 ns (A, B against D).
+- Without that balancing (C to E) the gates behind ``u_cg_det`` and
+  ``u_cg_fmt`` arrive up to 1.8 ns late, and no earlier net exists inside
+  their parent's branch, so the balance step cannot pull them back. We
+  kept the builder's balancing.
+- Most slews over 150 ps came from ``sg13g2_buf_2`` delay stages driving
+  eight registers (A, B). With ``sg13g2_buf_4`` there, none was left (G).
+- The late leaves that remained sat in the north-east corner beside
+  ``u_slot0`` and ``u_cor_hist``, more than 800 um from any early enough
+  tree point. A reach of 1500 um took the spread from 0.65 to 0.49 ns (H
+  against I). A second pass of the leaves gained nothing (J).
+- Each queue entry's gate drives its 41 flops through about six leaf
+  buffers, and its subtree takes 0.55 to 0.77 ns at slow. Five entries
+  stayed 0.25 to 0.3 ns late in I, with no tap early enough inside 1500 um.
+
+Trial I became the flow of run S8. Its estimate after the tree is still over
+the final target of 0.35 ns. In S6 the spread fell from 0.691 ns after the
+tree to 0.586 ns on the final layout.
