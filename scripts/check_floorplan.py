@@ -6,6 +6,9 @@ import sys
 import odb
 
 # TARGETS
+# The outline was sized at RTL freeze for 53% of the core. Release 1.2 keeps
+# the die, and its bank gates removed hold multiplexers, so the starting
+# utilization may only fall below that.
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
@@ -68,8 +71,8 @@ def check_outline(block, record, dbu):
              % (width, height, record["core_width_um"], record["core_height_um"]))
 
     sized = (record["cell_area_um2"] + record["macro_area_um2"]) / (width * height)
-    if abs(sized - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail("starting utilization %.1f%%, target %.0f%%" % (100 * sized, 100 * UTILIZATION))
+    if sized > UTILIZATION + UTILIZATION_TOLERANCE:
+        fail("starting utilization %.1f%%, over the %.0f%% the outline was sized for" % (100 * sized, 100 * UTILIZATION))
 
     cell_area = 0
     for inst in block.getInsts():
