@@ -30,6 +30,10 @@ G      ed62979   as B, delay stages end in ``sg13g2_buf_4``           4.780     
 H      8f9f693   as G, leaves balanced twice                          4.784     0.650     0           15.1      -0.286
 I      70f0ce2   as G, tap reach 1500 um, leaves once                 4.778     0.491     0           15.0      -0.274
 J      70f0ce2   as I, leaves twice                                   4.782     0.503     0           15.4      -0.286
+L      acafbb3   as I, window 0.08 ns                                 4.816     0.501     0           15.3      -1.064
+M      acafbb3   as I, without the builder's balancing                2.988     0.934     0           14.3      -0.097
+N      patch     as M, with a closest-tap fallback                    2.990     1.045     0           14.4      -0.079
+O      patch     as I, with a closest-tap fallback                    4.779     0.525     0           15.0      -0.274
 =====  ========  ===================================================  ========  ========  ==========  ========  ==========
 
 The setup column is the flow's worst slack after the repair in
@@ -55,6 +59,14 @@ What we learned:
 - Each queue entry's gate drives its 41 flops through about six leaf
   buffers, and its subtree takes 0.55 to 0.77 ns at slow. Five entries
   stayed 0.25 to 0.3 ns late in I, with no tap early enough inside 1500 um.
+
+- A fallback that takes the tap coming closest when none falls in the
+  window (a patch on acafbb3, not kept) halved M's spread when applied to
+  its already balanced tree, but on a fresh tree it did worse than without
+  it (N against M's 0.934 ns after a single application, O against I).
+  Without the builder's balancing the register mean is 1.8 ns lower (M), so
+  that route is worth pursuing once the gates behind ``u_cg_det`` and
+  ``u_cg_fmt`` can be pulled back.
 
 Trial I became the flow of run S8. Its estimate after the tree is still over
 the final target of 0.35 ns. In S6 the spread fell from 0.691 ns after the
