@@ -34,6 +34,9 @@ L      acafbb3   as I, window 0.08 ns                                 4.816     
 M      acafbb3   as I, without the builder's balancing                2.988     0.934     0           14.3      -0.097
 N      patch     as M, with a closest-tap fallback                    2.990     1.045     0           14.4      -0.079
 O      patch     as I, with a closest-tap fallback                    4.779     0.525     0           15.0      -0.274
+P      patch     as I, a buffer at every gate whose loads see over    4.801     0.583     0           n/a       n/a
+                 0.1 ns, tap buffers at least ``sg13g2_buf_4``
+Q      patch     as P, gate buffers only over 0.25 ns (2 gates)       4.789     0.584     0           n/a       n/a
 =====  ========  ===================================================  ========  ========  ==========  ========  ==========
 
 The setup column is the flow's worst slack after the repair in
@@ -67,6 +70,11 @@ What we learned:
   Without the builder's balancing the register mean is 1.8 ns lower (M), so
   that route is worth pursuing once the gates behind ``u_cg_det`` and
   ``u_cg_fmt`` can be pulled back.
+
+- Run S8 showed ``u_cg_fmt`` driving its subtree with 0.65 ns of slew and
+  a balance tap of ``sg13g2_buf_2`` with 0.15 ns. A buffer at the gate and
+  stronger taps (P, Q, patches on 257b13f, not kept) moved more gates in the
+  balance and left a larger spread after the tree than I.
 
 Trial I became the flow of run S8. Its estimate after the tree is still over
 the final target of 0.35 ns. In S6 the spread fell from 0.691 ns after the
