@@ -3,9 +3,9 @@ C1: clock tree trials on the gated placement
 
 With the register-bank gates in the RTL (commit bd83cce, merged in
 2147b39), we built the tree again and again on one placement and judged each
-try after the tree, before routing. The placement is run P2
+try after the tree, before routing. The placement is run C0
 (``make cts`` on commit 175c960, the queue placed as an array of entry
-tiles). Each trial copied P2's ``3_place.odb`` and ran the flow's clock tree
+tiles). Each trial copied C0's ``3_place.odb`` and ran the flow's clock tree
 stage (``do-cts``, which includes ``pre_cts.tcl`` and ``post_cts.tcl``) at
 the commit named, then ``make clock-report``, ``make clock-tree-report`` and
 a power estimate: OpenSTA's ``report_power`` at typical with placement

@@ -32,6 +32,11 @@ S4     2de30bc   sign-off        +0.606    0.00       +0.059   0         0      
 T4     1df1c0c   routed repair   n/a       n/a        +0.053   0         0      capacitance clean
 S5     bf204ba   sign-off        +0.606    0.00       +0.059   0         0      961,126 cell um2, 59.7%
 S6     79ecd9e   sign-off        +0.606    0.00       +0.059   0         0      961,126 cell um2, 59.7%
+B1     79ecd9e   power baseline  n/a       n/a        n/a      n/a       n/a    S6's database
+C0     175c960   clock tree      -1.742    n/a        +0.040   n/a       n/a    gated placement
+C1     trials    clock tree      see C1    n/a        n/a      n/a       n/a    15 trials on C0
+S7     8f9f693   clock tree      -0.274    n/a        +0.042   n/a       n/a    stopped
+S8     62daaae   sign-off        -0.060    -0.096     -0.077   0         0      894,857 cell um2, 57.6%
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -47,11 +52,19 @@ repair (T4: after, where its setup figure is a path that sign-off holds
 constant). S2, S4, S5 and S6 give sign-off's figures; S2's DRC run was
 stopped, S4 failed one capacitance pin (345.2 fF of 300), and S5 failed
 only on the pending row of that pin. S6 is release 1.1: SIGNOFF PASS, and
-SIGNOFF PASS in the release run on its build.
+SIGNOFF PASS in the release run on its build. B1 measured release 1.1's
+power on S6's database. C0 and S7 stopped after the clock tree, with the
+flow's estimated figures after its repair there (``scan_en`` and
+``test_mode`` free), and C1 tried trees on C0's placement. S8, the first
+full run of release 1.2, ended in SIGNOFF FAIL on setup, shift-mode removal
+(the hold column) and the setup goal, and its clock spread failed the final
+clock report.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
 :doc:`r2_r3_stopped`, :doc:`r3b_routed`, :doc:`f1_signoff`, :doc:`e1_eco`,
 :doc:`x1_x2_clock_tree`, :doc:`x3_sram_tap`, :doc:`s1_signoff`,
 :doc:`t1_t2_antenna_port_buffers`, :doc:`s2_port_skew`, :doc:`s4_signoff`
-(with S3), :doc:`t4_capacitance`, :doc:`s5_s6_signoff`.
+(with S3), :doc:`t4_capacitance`, :doc:`s5_s6_signoff`,
+:doc:`b1_power_baseline`, :doc:`c1_clock_tree_trials` (with C0),
+:doc:`s8_signoff` (with S7).
