@@ -41,6 +41,19 @@ by small buffers, and the estimate of 0.2 ns per mm was far from the
 extracted delay. After routing the ``clk`` registers spread by 1.17 ns at
 slow, twice release 1.1's 0.59 ns.
 
+We compared the arrival of every ``clk`` register on the final database
+(its own SPEF, slow) with the estimate after the tree (``4_cts.odb``). The
+mean fell from 4.778 to 4.285 ns, and each register's offset from the mean
+changed by -0.34 to +0.27 ns (1st to 99th percentile). The registers behind
+the gates inside the detector and the formatter came out early: 514 of
+``u_det.u_trace`` and 269 of the formatter's FIFO words arrive more than
+0.25 ns before the mean, and ``u_fmt.report_count`` with them. Late by as
+much are 205 queue flops and the 76 of ``u_ring.cfg_copy``. These are the
+gated subtrees that the balance step moved through long taps, whose delay
+the placement estimate got wrong in both directions. A balance measured on
+extracted parasitics, after global routing or on the routed database, is
+the next step.
+
 Both timing misses follow from that spread. Port budgets count from the
 register mean (4.157 ns at slow). ``u_fmt.report_count`` sits behind
 ``u_cg_fmt`` and is clocked about 0.45 ns before the mean, so the path from
