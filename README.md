@@ -15,13 +15,23 @@ it is **signed off**. Run S6, one `make signoff` from a clean checkout of
 that commit with `signoff/pending` empty, ended in `SIGNOFF PASS` with every
 own check passing, and `signoff run signoff/maumee_brx.toml --release` on
 the same build ended in `SIGNOFF PASS` too
-([runs/s5_s6_signoff.rst](runs/s5_s6_signoff.rst)). The commits after
-79ecd9e change documents, run records and `runs/signoff.csv`, and add the
-stale-chain testbench with its case, script and sign-off entry. The RTL and
-the flow are unchanged.
-Release 1.0 (commit fd38cfd, run S1) stays buildable from its commit.
+([runs/s5_s6_signoff.rst](runs/s5_s6_signoff.rst)). Release 1.1 stays
+buildable from its commit, as does release 1.0 (commit fd38cfd, run S1).
+
+Release 1.2, a power recovery by register-bank clock gating and a leaner
+clock tree, is under way on main and is **not signed off**. Its first full
+run, S8 at commit 62daaae, met both power targets (34.5 mW in total against
+47, 14.2 mW in the clock group against 17) but ended in `SIGNOFF FAIL` on
+setup (-0.060 ns), on shift-mode removal (-0.077 ns) and on the setup goal
+(+0.2 ns), and the register arrival spread of `clk` at slow was 1.171 ns
+against 0.35 ns ([runs/s8_signoff.rst](runs/s8_signoff.rst)). Each miss is
+a row of `signoff/pending` with its cause. Main's RTL is release 1.2's:
+the register-bank gates entered at commit bd83cce for the plan change of
+release 1.2, as the RTL freeze rule allows.
 
 ## Targets and results
+
+### Release 1.1
 
 Every figure below comes from run S6, one `make signoff` from an empty
 build folder at commit 79ecd9e ([runs/s5_s6_signoff.rst](runs/s5_s6_signoff.rst)),
@@ -51,6 +61,29 @@ unless the run column says otherwise.
 | Hand-off constraints against the flow's, every port | 10 ps | worst 0.001 ns over the six files, no violation | S6, `make views` |
 | Timing models against the netlist at chip level, every port | 20 ps | worst 0.012 ns (outputs, fast), pass at slow, typ and fast | S6, `make views` |
 
+### Release 1.2 so far
+
+Figures of run S8, one `make signoff` from a clean clone of commit 62daaae
+([runs/s8_signoff.rst](runs/s8_signoff.rst)), against the targets of
+release 1.2 and the figures of S6.
+
+| Target | Limit | S8 | S6 |
+| --- | --- | --- | --- |
+| Power, workload, typical | at most 47 mW | 34.46 mW | 64.69 mW |
+| Clock group | at most 17 mW | 14.16 mW | 30.48 mW |
+| Sequential group | reported | 10.54 mW | 24.39 mW |
+| Setup slack, slow, `func` | at least +0.2 ns | **-0.060 ns** | +0.606 ns |
+| Hold and removal, all corners and modes | >= 0 | **-0.077 ns** (removal, shift, fast) | +0.059 ns |
+| Register spread of `clk`, slow, final layout | 0.35 ns | **1.171 ns** | 0.586 ns |
+| Port skew of `clk`, slow | 0.5 ns | 0.397 ns | 0.209 ns |
+| Clock-pin slew, typical | 150 ps | 84 ps | 88 ps |
+| DRC, LVS, antenna, routing, IR, capacitance | clean | clean (89 diodes, IR 0.141/0.165%) | clean |
+| Logic cells (buffers and ties aside) | - | 32,250 | 39,888 |
+| Placed cells | - | 49,118 | 57,105 |
+| Clock gates | - | 103 | 3 |
+| Bench, five runs (processor time) | 40 s | **90.4 s** | 36.6 s |
+| Mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 26 of 30, 16 of 20 |
+
 ## Status
 
 Signed off: release 1.1, commit 79ecd9e, run S6 and the release run on
@@ -60,11 +93,64 @@ damaged-input counterpart rejected, `make views` included. S4 (commit
 upsizes a driver left over its limit (commit 1df1c0c), which S5 (commit
 bf204ba) and S6 confirmed in full runs
 ([runs/t4_capacitance.rst](runs/t4_capacitance.rst),
-[runs/s5_s6_signoff.rst](runs/s5_s6_signoff.rst)). The RTL is frozen at
+[runs/s5_s6_signoff.rst](runs/s5_s6_signoff.rst)). The RTL was frozen at
 the content of commit 29f1c7b. Since then an RTL change needs a reason from
-a report, a review finding or a failing test, named in its commit.
+a report, a review finding or a failing test, named in its commit. The only
+such change so far is the register-bank gating of release 1.2 (commit
+bd83cce, for the plan change and design-review findings DR11 to DR14).
 
-Closed:
+Release 1.2, done on main and shown in run S8 unless stated:
+
+- Power baseline of release 1.1 (run B1,
+  [runs/b1_power_baseline.rst](runs/b1_power_baseline.rst)): 30.48 of
+  64.69 mW in the clock group, 1,478 `sg13g2_buf_16` and 536 dummy loads in
+  the `clk` tree.
+- Register-bank gating: 100 new gates behind `brx_clock_gate` with
+  `scan_en` as test enable, 4,225 flops behind them, listed in
+  [doc/plan.rst](doc/plan.rst) with the banks that stay ungated and why.
+  `make gate-banks` checks every gate and its flop count on the synthesized
+  netlist. The locked testbench passes all five runs, and equivalence,
+  crossings, structure, gate-level simulation, coverage, the scan shift
+  simulation through all eight chains and the reset simulation pass in S8.
+  Mutants: 28 of 30 and 17 of 20, every survivor proved equivalent by
+  `make mutant-proof`.
+- Placement of the descriptor queue as an array of entry tiles, each with
+  its gate, before global placement, and every other gate at the centroid
+  of its registers. A tree of small buffers without dummy loads, post-tree
+  patches sized to their load, a slew pass and a balance step after the
+  tree ([doc/floorplan.rst](doc/floorplan.rst), section Clock tree; the
+  trials are in [runs/c1_clock_tree_trials.rst](runs/c1_clock_tree_trials.rst)).
+- `make clock-tree-report` (buffers by size, stages, insertion delay, every
+  gate's stages, subtree delay and lateness, and the clock cells' power),
+  and the spread limit of 0.35 ns in the final clock report, which
+  `clock-report-final-bad` shows rejecting a damaged layout.
+- Power goals in the sign-off configuration, met in S8.
+- Design review DR11 to DR14 in [doc/design_review.rst](doc/design_review.rst).
+- Control mutant 105 is caught by the stale-chain testbench.
+- The antenna loop after detailed routing stops when `check_antennas` finds
+  no violation. S8 routed once there, with 13 diodes.
+
+Release 1.2, open (each sign-off miss is a row of `signoff/pending`):
+
+- The register arrival spread of `clk` at slow is 1.171 ns on S8's final
+  layout against 0.35 ns. The balance step reached 0.491 ns on its
+  placement estimate, but the gated subtrees of the detector and the
+  formatter came out early and the queue entries late once extracted. A
+  balance on extracted parasitics is the next step.
+- From that spread: setup at slow misses by 0.060 ns (`rpt_ready` to
+  `u_fmt.report_count`), shift-mode removal by 0.077 ns (`rst_n` to the
+  reset synchronizer), and the setup goal of +0.2 ns is missed.
+- `make views` stopped in S8 at the comparison of the hand-off constraints,
+  which reported the same misses, so the chip-level model check did not run
+  and [doc/integration.rst](doc/integration.rst) still gives release 1.1's
+  figures from S6.
+- The bench takes 90.4 s of processor time in S8 against 40 s, because
+  every gate is a derived clock in simulation. Sign-off passes the bench
+  with a note, and gate-level simulation took 2,406 s (909 s in S6).
+- The release run and `runs/signoff.csv` for release 1.2 wait for a
+  candidate that passes.
+
+Closed, release 1.1:
 
 - Specification, reference model, RTL at size and the self-checking
   testbench, with the four workload figures inside their limits.
@@ -93,7 +179,7 @@ Closed:
 - The plan's size estimate, corrected after trial synthesis to 40,000
   logic cells ([doc/plan.rst](doc/plan.rst), section Size and NSTATES).
 
-Open:
+Open, from release 1.1:
 
 - The first 40 bits of a report (ramp-up and sync) are sampled at the
   channel's previous timing phase and frequency offset, as the plan states,
@@ -108,13 +194,9 @@ Open:
   moves that cycle and the expected figures, which must then be found
   again ([doc/verification.rst](doc/verification.rst), section Stale-chain
   bench).
-- The bench's processor time varies from run to run: 36.6 s in S6, 39.6 s
-  in S5 and 34.0 s in S4, but 41.6 s in the release run (with measurement
-  sessions beside it), 42 s in S2 and 44 s in a CI run on a loaded machine,
-  against 40 s. It meets the 40 s only with little room.
-- The antenna repair after detailed routing routes five times, because
-  `repair_antennas` returns true there even when it finds no violation. The
-  extra rounds change nothing but cost about two minutes each.
+- Release 1.1's bench met the 40 s only with little room: 36.6 s in S6,
+  39.6 s in S5, but 41.6 s in the release run (with measurement sessions
+  beside it).
 - The kit's fast SRAM views are characterized at -55 C and the fast
   standard cells at -40 C. The GDS has no density fill.
 
@@ -128,7 +210,7 @@ Open:
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pins, supplies, clocks, budgets, keep-outs, open items |
 | [doc/verification.rst](doc/verification.rst) | testbench, cases, runs, figures, mutants and own checks |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and their fixes |
-| [doc/release.rst](doc/release.rst) | releases 1.1 and 1.0: changes, contents, figures and open items |
+| [doc/release.rst](doc/release.rst) | releases 1.1 and 1.0, and the state of release 1.2 |
 | [runs/index.rst](runs/index.rst) | every run that decided something, with its record |
 
 The bit-exact reference model is `model/brx`, and `model/gen_cases.py`
@@ -160,7 +242,8 @@ repair stage, then runs the whole sign-off (`signoff run
 signoff/maumee_brx.toml`), every own check and `make views`, and fails if
 any of them fails. It took 1.9 hours on 8 threads in S6 (flow 58 minutes, sign-off 40, own
 checks and views 13), with the last checks of S5 beside its flow, and 1.7
-hours in S5 alone. It runs
+hours in S5 alone. S8 took 2.0 hours, most of the increase in gate-level
+simulation and mutants. It runs
 outside CI. `make views` writes the hand-off views into `build/views`, and
 `signoff run signoff/maumee_brx.toml --release` judges a finished build
 against the release bars. `make bench` runs the five testbench runs alone,
