@@ -242,9 +242,7 @@ repair stage, then runs the whole sign-off (`signoff run
 signoff/maumee_brx.toml`), every own check and `make views`, and fails if
 any of them fails. It took 1.9 hours on 8 threads in S6 (flow 58 minutes, sign-off 40, own
 checks and views 13), with the last checks of S5 beside its flow, and 1.7
-hours in S5 alone. S8 took 2.0 hours, most of the increase in gate-level
-simulation and mutants. It runs
-outside CI. `make views` writes the hand-off views into `build/views`, and
+hours in S5 alone. S8 took 2.0 hours. It runs outside CI. `make views` writes the hand-off views into `build/views`, and
 `signoff run signoff/maumee_brx.toml --release` judges a finished build
 against the release bars. `make bench` runs the five testbench runs alone,
 and `make stale-bench` the stale-chain testbench.
