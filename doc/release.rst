@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 is a power recovery with the same function, ports, budgets,
+memories, outline and pins as release 1.1. It gates about a hundred
+register banks with gates of their own, places the descriptor queue as an
+array of entries, and builds a clock tree of small buffers with a balance
+step after it. Main holds it, and it is not released. Its first full run,
+S8 at commit 62daaae, met the power targets and missed the clock spread and
+the timing that depends on it:
+
+===================================  ===========  ===========  ===========
+Figure                               Target       S8           S6 (1.1)
+===================================  ===========  ===========  ===========
+Power, workload, typical             47 mW        34.46 mW     64.69 mW
+Clock group                          17 mW        14.16 mW     30.48 mW
+Sequential group                     reported     10.54 mW     24.39 mW
+Setup slack, slow                    +0.2 ns      -0.060 ns    +0.606 ns
+Removal, shift, fast                 0            -0.077 ns    +0.101 ns
+Register spread of ``clk``, slow     0.35 ns      1.171 ns     0.586 ns
+===================================  ===========  ===========  ===========
+
+Changes on main since release 1.1:
+
+- RTL: register-bank gates (commit bd83cce, listed in the plan, section
+  Register-bank gating).
+- Flow: the queue array, gates at the centroid of their registers, the
+  lean tree, patches sized to their load, the slew pass and the balance step
+  after the tree, the antenna loop that ends on ``check_antennas``, the
+  clock tree report and the spread limit of the final clock report.
+- Checks: ``make gate-banks``, the stale-chain testbench that catches
+  control mutant 105, power and setup goals in the sign-off configuration.
+
+The misses are rows of ``signoff/pending``. The run record is
+``runs/s8_signoff.rst``, and the trials of the tree are in
+``runs/c1_clock_tree_trials.rst``.
+
 Release 1.1
 -----------
 
