@@ -453,7 +453,7 @@ passing with the same workload figures, but they more than double the
 simulation time. On the same machine and within ten minutes of each other,
 ``signoff run signoff/maumee_brx.toml --only bench`` gave
 ``rtl_simulation_s`` of 29.5 s for the release 1.1 RTL and 62.3 s and
-65.5 s for bd83cce, 80.0 s with the mutant runs of other sessions beside
+65.5 s for bd83cce, 80.0 s with other mutant runs beside
 it. ``make bench`` took 22.9 s and 78.2 s of processor time, because the
 kit's own model of the gate is slower still.
 
@@ -467,6 +467,9 @@ block to check. Callgrind counts 24.2 billion instructions for the gated
 version against 14.1 billion, and removing the gates of one unit at a time
 saved time in proportion to their number. No change to the RTL that keeps
 the gates and the function was found to bring the bench back under 40 s.
+In run S8 (commit 62daaae) the five runs took 90.4 s, gate-level
+simulation 2,406 s against 909 s in S6, and the mutants 1,807 s against
+950 s. Sign-off passes the bench with a note, and the 40 s stays open.
 
 Mutants
 ~~~~~~~
@@ -486,6 +489,7 @@ fd38cfd  status-age probes in resets     26 of 30    15 of 20    2
 2de30bc  the same bench (run S4)         26 of 30    16 of 20    2
 79ecd9e  the same bench (run S6)         26 of 30    16 of 20    2
 c13b556  stale-chain bench added         26 of 30    17 of 20    2
+62daaae  gated RTL (run S8)              28 of 30    17 of 20    2
 =======  ==============================  ==========  ==========  ==========
 
 The figures for 91186ce come from the last run before this work. Those for
@@ -530,7 +534,8 @@ the noise case and runs that case at 65 cycles a sample, so its readings lie
 384 cycles above the minimum. The mutant then fails both checks.
 
 The survivors of both draws and what answers each. Draw 29 was a survivor
-up to d071063 and draw 96 up to fd38cfd.
+up to d071063 and draw 96 up to fd38cfd. In run S8 the survivors are 3 and
+27 of the full draw and 90, 97 and 99 of the control draw.
 
 ======  ======================================  ==========================================
 Draw    Mutant                                  Answer
@@ -538,6 +543,8 @@ Draw    Mutant                                  Answer
 2       ``brx_corr_latency``, bit 15 of         equivalent at the unit's outputs, proved
         ``cycle_count`` inverted while the      by ``make mutant-proof`` (latency miter)
         pipeline is held
+3       the mutant of draw 2, drawn as 3 on  equivalent at the unit's outputs, proved
+        the gated RTL (run S8, 62daaae)        by ``make mutant-proof`` (latency miter)
 10      ``brx_det_trace``, ``issue_first`` set  equivalent at the unit's outputs, proved
         instead of cleared by ``clear``         by ``make mutant-proof`` (trace miter)
 16      ``brx_clock_gate``, ``SCE`` of          equivalent at the detector's outputs,
