@@ -543,8 +543,8 @@ Draw    Mutant                                  Answer
 2       ``brx_corr_latency``, bit 15 of         equivalent at the unit's outputs, proved
         ``cycle_count`` inverted while the      by ``make mutant-proof`` (latency miter)
         pipeline is held
-3       the mutant of draw 2, drawn as 3 on  equivalent at the unit's outputs, proved
-        the gated RTL (run S8, 62daaae)        by ``make mutant-proof`` (latency miter)
+3       the mutant of draw 2, drawn as 3        equivalent at the unit's outputs, proved
+        on the gated RTL (run S8, 62daaae)      by ``make mutant-proof`` (latency miter)
 10      ``brx_det_trace``, ``issue_first`` set  equivalent at the unit's outputs, proved
         instead of cleared by ``clear``         by ``make mutant-proof`` (trace miter)
 16      ``brx_clock_gate``, ``SCE`` of          equivalent at the detector's outputs,

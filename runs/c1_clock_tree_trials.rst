@@ -23,7 +23,7 @@ Trial  Commit    Tree and balance                                     Mean      
 A      72dccda   builder's balancing, buffer every 100 um, balance    5.078     0.766     349         14.6      -1.721
                  with 800 um reach
 B      72dccda   as A, buffer every 200 um                            4.778     0.718     356         14.7      -0.294
-C      3c305c4   no insertion delay (``-no_insertion_delay``), 100 um 3.525     1.739     742         13.7      -0.158
+C      3c305c4   as A, ``-no_insertion_delay``                        3.525     1.739     742         13.7      -0.158
 D      3c305c4   as C, 200 um                                         3.173     1.546     734         13.5      -0.106
 E      72a1e7e   as D, early gates hung on later nets                 2.989     0.991     406         13.5      -0.073
 G      ed62979   as B, delay stages end in ``sg13g2_buf_4``           4.780     0.722     0           14.7      -0.274
