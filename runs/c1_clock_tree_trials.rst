@@ -37,6 +37,7 @@ O      patch     as I, with a closest-tap fallback                    4.779     
 P      patch     as I, a buffer at every gate whose loads see over    4.801     0.583     0           n/a       n/a
                  0.1 ns, tap buffers at least ``sg13g2_buf_4``
 Q      patch     as P, gate buffers only over 0.25 ns (2 gates)       4.789     0.584     0           n/a       n/a
+R      bfcbb6b   as I, root buffer ``sg13g2_buf_8``                   4.634     0.443     0           12.7      -0.255
 =====  ========  ===================================================  ========  ========  ==========  ========  ==========
 
 The setup column is the flow's worst slack after the repair in
@@ -75,6 +76,11 @@ What we learned:
   a balance tap of ``sg13g2_buf_2`` with 0.15 ns. A buffer at the gate and
   stronger taps (P, Q, patches on 257b13f, not kept) moved more gates in the
   balance and left a larger spread after the tree than I.
+
+- The tree builder uses its root buffer at the root of every gated subtree
+  as well. With ``sg13g2_buf_8`` there instead of ``sg13g2_buf_16`` (R, run
+  after S8) the estimated spread was 0.443 ns and the clock group 12.7 mW.
+  It has not been through routing.
 
 Trial I became the flow of run S8. Its estimate after the tree is still over
 the final target of 0.35 ns. In S6 the spread fell from 0.691 ns after the

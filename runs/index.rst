@@ -34,7 +34,7 @@ S5     bf204ba   sign-off        +0.606    0.00       +0.059   0         0      
 S6     79ecd9e   sign-off        +0.606    0.00       +0.059   0         0      961,126 cell um2, 59.7%
 B1     79ecd9e   power baseline  n/a       n/a        n/a      n/a       n/a    S6's database
 C0     175c960   clock tree      -1.742    n/a        +0.040   n/a       n/a    gated placement
-C1     trials    clock tree      see C1    n/a        n/a      n/a       n/a    15 trials on C0
+C1     trials    clock tree      see C1    n/a        n/a      n/a       n/a    16 trials on C0
 S7     8f9f693   clock tree      -0.274    n/a        +0.042   n/a       n/a    stopped
 S8     62daaae   sign-off        -0.060    -0.096     -0.077   0         0      894,857 cell um2, 57.6%
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
