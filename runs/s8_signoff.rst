@@ -50,9 +50,13 @@ the gates inside the detector and the formatter came out early: 514 of
 0.25 ns before the mean, and ``u_fmt.report_count`` with them. Late by as
 much are 205 queue flops and the 76 of ``u_ring.cfg_copy``. These are the
 gated subtrees that the balance step moved through long taps, whose delay
-the placement estimate got wrong in both directions. A balance measured on
-extracted parasitics, after global routing or on the routed database, is
-the next step.
+the placement estimate got wrong in both directions. The estimate from S8's global route (``estimate_parasitics
+-global_routing`` on ``5_1_grt.odb``, run after S8) gave the same picture as
+the placement estimate (mean 4.781 ns, spread 0.489 ns), so the error
+arises with detailed routing and extraction: each register's offset moved
+by 0.16 ns (rms) between the estimate and the extracted layout. A balance
+measured on the extracted routed database, or clock wires calibrated
+against extraction, is the next step.
 
 Both timing misses follow from that spread. Port budgets count from the
 register mean (4.157 ns at slow). ``u_fmt.report_count`` sits behind
