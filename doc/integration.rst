@@ -10,7 +10,10 @@ TopMetal1 and TopMetal2 is left to the chip.
 
 The behaviour at the ports is specified in :doc:`interface`, and the
 floorplan and grid in :doc:`floorplan`. Figures marked S6 come from run S6,
-layout of commit 79ecd9e (final stage), which is release 1.1. S6 is one
+layout of commit 79ecd9e (final stage), which is release 1.1. The views of
+release 1.2 have not been measured yet, because its first full run (S8)
+stopped ``make views`` on timing misses, so every figure here is release
+1.1's. S6 is one
 ``make signoff`` from a clean checkout of that commit, and its ``make
 views`` wrote the views below. S6's databases equal S4's (commit 2de30bc)
 up to the routed repair stage, which in S6 also upsized one buffer.
