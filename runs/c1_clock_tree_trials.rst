@@ -80,7 +80,10 @@ What we learned:
 - The tree builder uses its root buffer at the root of every gated subtree
   as well. With ``sg13g2_buf_8`` there instead of ``sg13g2_buf_16`` (R, run
   after S8) the estimated spread was 0.443 ns and the clock group 12.7 mW.
-  It has not been through routing.
+  We routed R as far as the routed repair stage. On its extracted routed
+  database (slow SPEF of the repair stage, before repair) the registers
+  spread by 1.203 ns, against 1.176 ns for S8 measured the same way, so the
+  smaller root buffer does not answer the spread after routing.
 
 Trial I became the flow of run S8. Its estimate after the tree is still over
 the final target of 0.35 ns. In S6 the spread fell from 0.691 ns after the
