@@ -83,6 +83,12 @@ export BRX_CLOCK_WINDOW = 0.12
 # Reach (um) of a moved leaf or gate to its new tap, and leaf passes
 export BRX_CLOCK_TAP_REACH = 1500
 export BRX_CLOCK_LEAF_PASSES = 1
+# Clock balance on the routed, extracted database (clock_balance_routed.tcl):
+# the register arrival window (ns, slow) that it aims at, below the spread
+# limit of 0.35 ns, and the slew (ns, slow) above which a late branch's
+# buffer is made stronger
+export BRX_CLOCK_ECO_WINDOW = 0.28
+export BRX_CLOCK_ECO_SLEW = 0.2
 
 # TIMING REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl

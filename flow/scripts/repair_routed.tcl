@@ -49,8 +49,20 @@ if {$step eq "extract"} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators
-  set verdict [expr {$setup < 0 || $hold < 0 || $violations > 0 ? "repair" : "clean"}]
-  puts [format "REPAIR setup %.3f ns hold %.3f ns slew and capacitance %d: %s" $setup $hold $violations $verdict]
+
+  # Register arrival spread of clk at slow, which the clock balance below
+  # takes down to BRX_CLOCK_ECO_WINDOW
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  set wide [expr {$spread > $::env(BRX_CLOCK_ECO_WINDOW) + 0.02}]
+  set verdict [expr {$setup < 0 || $hold < 0 || $violations > 0 || $wide ? "repair" : "clean"}]
+  puts [format "REPAIR setup %.3f ns hold %.3f ns slew and capacitance %d clk spread %.3f ns: %s" \
+    $setup $hold $violations $spread $verdict]
   set handle [open $reports/repair_routed.txt w]
   puts $handle $verdict
   close $handle
@@ -71,6 +83,9 @@ remove_fillers
 source $::env(FLOW_DIR)/scripts/fastroute.tcl
 source $::env(FLOW_DIR)/scripts/global_route_layers.tcl
 global_route -start_incremental
+
+# CLOCK BALANCE ON THE EXTRACTED WIRES
+source $::env(FLOW_DIR)/scripts/clock_balance_routed.tcl
 
 # Slew and capacitance margins are 5%, not the placement margins, because
 # the parasitics here are extracted. Buffers that the larger margins would add
@@ -130,7 +145,7 @@ check_placement -verbose
 puts "REPAIR [llength $changed] cells added or resized"
 
 # ROUTE THE CHANGED NETS
-set nets {}
+set nets $eco_reroute
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -149,10 +164,31 @@ global_route -end_incremental
 detailed_route -output_drc $reports/repair_route_drc.rpt -verbose 1
 
 # ANTENNAS
+# As after detailed routing (detail_route_antennas.tcl): repair_antennas
+# returns true even when it finds nothing, so a round is routed only when it
+# added diodes, and the loop ends once check_antennas finds no violation.
 set rounds 0
-while {$rounds < 5 && [repair_antennas -ratio_margin $::env(BRX_ANTENNA_MARGIN)]} {
-  detailed_route -output_drc $reports/repair_route_drc.rpt -verbose 1
+while {$rounds < 5} {
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      incr diodes
+    }
+  }
+  repair_antennas -ratio_margin $::env(BRX_ANTENNA_MARGIN)
+  set added [expr {-$diodes}]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      incr added
+    }
+  }
+  if {$added > 0} {
+    detailed_route -output_drc $reports/repair_route_drc.rpt -verbose 1
+  }
   incr rounds
+  set violations [check_antennas]
+  puts "REPAIR antenna round $rounds: $added diodes added, $violations nets in violation"
+  if {$violations == 0} break
 }
 
 # FILL AND SUPPLIES
