@@ -205,28 +205,31 @@ clock-tree-report-final:
 # or fanout fail or the register arrival spread of clk is wider than
 # BRX_CLOCK_ECO_WINDOW, balances the clock (clock_balance_routed.tcl),
 # repairs those paths and nets, reroutes them and writes 5_route.odb again.
-# The repair finds its targets from the timer. Up to two rounds run, each
+# The repair finds its targets from the timer. Up to three rounds run, each
 # judged on a fresh extraction, and a last extraction reports the result.
+# Each round writes the clock arrivals that it predicts (clock_eco_N.txt).
 ANTENNA_MARGIN := $(shell sed -n 's/^export BRX_ANTENNA_MARGIN = //p' flow/config.mk)
 CLOCK_ECO_WINDOW := $(shell sed -n 's/^export BRX_CLOCK_ECO_WINDOW = //p' flow/config.mk)
 CLOCK_ECO_SLEW := $(shell sed -n 's/^export BRX_CLOCK_ECO_SLEW = //p' flow/config.mk)
+CLOCK_ECO_SETUP := $(shell sed -n 's/^export BRX_CLOCK_ECO_SETUP = //p' flow/config.mk)
 REPAIR_RUN = RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) \
   BRX_ANTENNA_MARGIN=$(ANTENNA_MARGIN) BRX_CLOCK_ECO_WINDOW=$(CLOCK_ECO_WINDOW) BRX_CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) \
+  BRX_CLOCK_ECO_SETUP=$(CLOCK_ECO_SETUP) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
   FLOW_DIR=$(CURDIR)/flow BRX_SDC=$(CURDIR)/flow/constraints/maumee_brx.sdc \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
   openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/repair_routed.tcl
 
 repair-routed:
-	for round in 1 2 3; do \
+	for round in 1 2 3 4; do \
 	  REPAIR_STEP=extract $(REPAIR_RUN) > $(REPORTS)/repair_extract_$$round.log 2>&1 \
 	    || { tail -20 $(REPORTS)/repair_extract_$$round.log; exit 1; }; \
 	  grep '^REPAIR' $(REPORTS)/repair_extract_$$round.log; \
-	  if [ $$round = 3 ] || ! grep -qx repair $(REPORTS)/repair_routed.txt; then break; fi; \
+	  if [ $$round = 4 ] || ! grep -qx repair $(REPORTS)/repair_routed.txt; then break; fi; \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_repair_$$round.odb && \
-	  REPAIR_STEP=repair $(REPAIR_RUN) > $(REPORTS)/repair_routed_$$round.log 2>&1 \
+	  REPAIR_ROUND=$$round REPAIR_STEP=repair $(REPAIR_RUN) > $(REPORTS)/repair_routed_$$round.log 2>&1 \
 	    || { tail -20 $(REPORTS)/repair_routed_$$round.log; exit 1; }; \
-	  grep '^REPAIR\|^CLOCK ECO [bpa]' $(REPORTS)/repair_routed_$$round.log; \
+	  grep '^REPAIR\|^CLOCK ECO [bpas]' $(REPORTS)/repair_routed_$$round.log; \
 	done
 
 # OWN CHECKS

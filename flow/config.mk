@@ -89,6 +89,8 @@ export BRX_CLOCK_LEAF_PASSES = 1
 # buffer is made stronger
 export BRX_CLOCK_ECO_WINDOW = 0.28
 export BRX_CLOCK_ECO_SLEW = 0.2
+# and the setup slack (ns, slow) below which a register is clocked later
+export BRX_CLOCK_ECO_SETUP = 0.25
 
 # TIMING REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl

@@ -5,7 +5,7 @@
 # arrival spread of clk at slow read 0.49 ns there and 1.17 ns extracted: the
 # long clock nets read up to 0.45 fF/um with their neighbours, where 0.2 was
 # estimated, and slowed the branches behind them. This stage moves the
-# arrivals on the extracted wires, at the slow corner, in two steps.
+# arrivals on the extracted wires, at the slow corner, in three steps.
 #
 # 1. Late branches. A clock buffer whose loads see more than
 #    BRX_CLOCK_ECO_SLEW ns of slew, and whose registers arrive more than
@@ -21,6 +21,10 @@
 #    BRX_CLOCK_ECO_WINDOW ns on the median, two more end it at the latest
 #    register. Branches that clock an SRAM are left alone, since the SRAMs
 #    are clocked ahead on purpose.
+#
+# 3. Registers short of setup. A register that captures with less than
+#    BRX_CLOCK_ECO_SETUP ns of setup slack gets stages of its own, as far as
+#    the paths that it launches and the window allow.
 #
 # New cells stand beside the pin that they drive, so their nets are short and
 # the timer's figures here hold after legalization and routing. The stages
@@ -347,6 +351,59 @@ foreach pass {1 2 3} {
   puts [format "CLOCK ECO pass %d, window %.3f to %.3f ns: %d branches delayed with %d cells, %d earlier stages removed" \
     $pass $floor $high $pass_delayed $pass_cells $pass_removed]
 }
+# STEP 3: REGISTERS SHORT OF SETUP
+# A register of clk that captures with less than BRX_CLOCK_ECO_SETUP ns of
+# setup slack at slow (rpt_ready to u_fmt.report_count in run S8) gets stages
+# of its own ahead of its clock pin, as far as the paths that it launches
+# keep the same slack and the window's end allows.
+set goal $::env(BRX_CLOCK_ECO_SETUP)
+lassign [eco_statistics] low median high mean
+set clk_pins [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  dict set clk_pins [get_full_name $pin] 1
+}
+# Path ends are read out before any other query, which invalidates them
+set short {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $goal] {
+  lappend short [list [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+set retimed 0
+foreach entry $short {
+  lassign $entry endpoint slack
+  set inst [[sta::sta_to_db_pin $endpoint] getInst]
+  set clock_iterm [$inst findITerm CLK]
+  set output [$inst findITerm Q]
+  if {$clock_iterm eq "NULL" || $output eq "NULL"} continue
+  set clock_pin [eco_pin $clock_iterm]
+  if {![dict exists $clk_pins [get_full_name $clock_pin]]} continue
+  set launch [get_property [eco_pin $output] slack_max]
+  set delay [expr {min($goal - $slack, $launch - $goal, $high - [eco_arrival $clock_pin])}]
+  if {$delay <= $eco_tolerance} continue
+  lassign [eco_delay [list $clock_pin] $delay] reached stages
+  if {$stages == 0} continue
+  puts [format "CLOCK ECO setup: %s (slack %.3f ns, launch %.3f ns) clocked %.3f ns later (%d stages)" \
+    [$inst getName] $slack $launch $reached $stages]
+  incr retimed
+  incr cells $stages
+}
+puts "CLOCK ECO setup: $retimed of [llength $short] registers short of $goal ns clocked later"
+
+# Predicted arrivals, for comparison with the next extraction
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  lappend arrivals [list [eco_arrival $pin] [get_full_name $pin]]
+}
+set arrivals [lsort -real -index 0 $arrivals]
+set handle [open $::env(REPORTS_DIR)/clock_eco_$::env(REPAIR_ROUND).txt w]
+foreach entry $arrivals {
+  puts $handle [format "%.4f %s" {*}$entry]
+}
+close $handle
+foreach entry [concat [lrange $arrivals 0 4] [lrange $arrivals end-4 end]] {
+  puts [format "CLOCK ECO predicted %.3f ns at %s" {*}$entry]
+}
+
 lassign [eco_statistics] low median high mean
 puts [format "CLOCK ECO after: %d branches delayed with %d cells; registers %.3f to %.3f ns, median %.3f, mean %.3f, spread %.3f ns" \
   $delayed $cells $low $high $median $mean [expr {$high - $low}]]

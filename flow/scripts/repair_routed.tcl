@@ -51,7 +51,9 @@ if {$step eq "extract"} {
   report_check_types -max_slew -max_capacitance -violators
 
   # Register arrival spread of clk at slow, which the clock balance below
-  # takes down to BRX_CLOCK_ECO_WINDOW
+  # takes down to BRX_CLOCK_ECO_WINDOW. Setup slack under
+  # BRX_CLOCK_ECO_SETUP also calls for a round, for the clock balance's
+  # last step.
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
@@ -60,7 +62,8 @@ if {$step eq "extract"} {
   set arrivals [lsort -real $arrivals]
   set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
   set wide [expr {$spread > $::env(BRX_CLOCK_ECO_WINDOW) + 0.02}]
-  set verdict [expr {$setup < 0 || $hold < 0 || $violations > 0 || $wide ? "repair" : "clean"}]
+  set short [expr {$setup < $::env(BRX_CLOCK_ECO_SETUP)}]
+  set verdict [expr {$short || $hold < 0 || $violations > 0 || $wide ? "repair" : "clean"}]
   puts [format "REPAIR setup %.3f ns hold %.3f ns slew and capacitance %d clk spread %.3f ns: %s" \
     $setup $hold $violations $spread $verdict]
   set handle [open $reports/repair_routed.txt w]
