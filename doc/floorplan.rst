@@ -284,6 +284,43 @@ the cells that it added or resized, reroutes their nets and writes
 ``make final`` and in ``make signoff``. It finds the cells to repair by
 query, not by name.
 
+The repair run also balances the clock on the extracted wires
+(``flow/scripts/clock_balance_routed.tcl``), and a round is also called for
+when the register arrival spread of ``clk`` at slow is over
+``BRX_CLOCK_ECO_WINDOW`` (0.24 ns) plus 0.02 ns or the setup slack is under
+``BRX_CLOCK_ECO_SETUP`` (0.25 ns). The tree is balanced above on estimated
+wires, and in run S8 the spread read 0.49 ns there and 1.17 ns after
+routing: the balance taps drive up to about 1,000 um of wire, which read up
+to 0.45 fF/um extracted against 0.2 fF/um estimated, and the weak
+``sg13g2_slgcp_1`` gates drive whole subtree roots, whose delay moves with
+every change of their wire. The balance has three steps, each judged by the
+timer on the extracted parasitics as it goes:
+
+1. A clock buffer whose loads see more than ``BRX_CLOCK_ECO_SLEW`` (0.2 ns)
+   of slew, with registers more than 0.1 ns after the median, is made one
+   size stronger, in up to three rounds.
+2. From the clock port down, a branch whose registers all arrive before the
+   window gets ``sg13g2_buf_2`` (about 0.1 ns) and ``sg13g2_dlygate4sd1_1``
+   (about 0.2 ns) stages ahead of its clock input, as far as its latest
+   register allows, and early registers on a leaf net get stages of their
+   own. A delay stage of this balance or of the balance after the tree ahead
+   of a branch that arrives after the window is taken out. The first pass
+   centres the window on the median, two more end it at the latest register.
+   Branches that clock an SRAM are left alone.
+3. A register that captures with less setup slack than
+   ``BRX_CLOCK_ECO_SETUP`` gets stages ahead of its own clock pin, as far as
+   the paths that it launches and the window allow (``rpt_ready`` to
+   ``u_fmt.report_count``, 3.3 ns of logic after the 4.3 ns budget).
+
+Up to three rounds run, each on a fresh extraction, and a fourth extraction
+reports the result. Each round writes the arrivals that it predicts
+(``clock_eco_N.txt`` in the reports), so that the next extraction shows how
+far routing moved them. On S8's routed database the first round's large
+changes (about 110 cells, 60 buffers resized) came out about 0.12 ns later
+on average than predicted and up to 0.25 ns later behind the detector's
+gate, whose ``sg13g2_slgcp_1`` drives 365 um of wire; a later round's small
+changes came out within 0.01 ns (0.520 ns predicted, 0.523 ns extracted).
+
 Flow and checks
 ---------------
 

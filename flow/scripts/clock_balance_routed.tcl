@@ -19,7 +19,7 @@
 #    branch that arrives after the window, is taken out where the branch's
 #    earliest register allows. The first pass centres the window of
 #    BRX_CLOCK_ECO_WINDOW ns on the median, two more end it at the latest
-#    register. Branches that clock an SRAM are left alone, since the SRAMs
+#    register after the first. Branches that clock an SRAM are left alone, since the SRAMs
 #    are clocked ahead on purpose.
 #
 # 3. Registers short of setup. A register that captures with less than
@@ -230,8 +230,8 @@ foreach round {1 2 3} {
 # A first pass takes the window as centred on the median, so that stages
 # ahead of branches that arrive after it are removed where the branch's
 # earliest register allows (see eco_removable). Two more passes then take
-# the window as ending at the latest register, and delay what arrives
-# before it.
+# the window as ending at the latest register after the first pass, and
+# delay what arrives before it.
 # One pass down the tree: returns the branches delayed and the cells added
 proc eco_delay_pass {floor high} {
   set delayed 0
@@ -338,13 +338,15 @@ proc eco_delay_pass {floor high} {
 set delayed 0
 set cells 0
 foreach pass {1 2 3} {
-  lassign [eco_statistics] low median high mean
-  if {$pass > 1} {
-    set floor [expr {$high - $eco_window}]
-  } else {
+  lassign [eco_statistics] low median latest mean
+  if {$pass == 1} {
     set high [expr {$median + $eco_window / 2}]
-    set floor [expr {$median - $eco_window / 2}]
+  } elseif {$pass == 2} {
+    # The window's end is kept for the third pass, so that a stage that
+    # comes out a little long does not move it.
+    set high $latest
   }
+  set floor [expr {$high - $eco_window}]
   lassign [eco_delay_pass $floor $high] pass_delayed pass_cells pass_removed
   incr delayed $pass_delayed
   incr cells $pass_cells

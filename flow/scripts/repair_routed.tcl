@@ -94,7 +94,9 @@ source $::env(FLOW_DIR)/scripts/clock_balance_routed.tcl
 # the parasitics here are extracted. Buffers that the larger margins would add
 # to nets within their limits only slow paths down.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -repair_tns 100
+# Setup is repaired to the margin that the clock balance also works to,
+# for the sign-off goal of +0.2 ns at slow.
+repair_timing -setup -setup_margin $::env(BRX_CLOCK_ECO_SETUP) -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 5 -cap_margin 5
 
