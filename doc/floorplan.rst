@@ -313,7 +313,10 @@ timer on the extracted parasitics as it goes:
    ``u_fmt.report_count``, 3.3 ns of logic after the 4.3 ns budget).
 
 Up to three rounds run, each on a fresh extraction, and a fourth extraction
-reports the result. Each round writes the arrivals that it predicts
+reports the result. The third round changes only branches of up to
+``BRX_CLOCK_ECO_LOCAL`` (64) registers: a stage added or removed above a
+larger branch changes a trunk net, whose new wire moved whole subtrees by up
+to 0.1 ns against the prediction. Each round writes the arrivals that it predicts
 (``clock_eco_N.txt`` in the reports), so that the next extraction shows how
 far routing moved them. On S8's routed database the first round's large
 changes (about 110 cells, 60 buffers resized) came out about 0.12 ns later

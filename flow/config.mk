@@ -92,6 +92,9 @@ export BRX_CLOCK_LEAF_PASSES = 1
 export BRX_CLOCK_ECO_WINDOW = 0.24
 export BRX_CLOCK_ECO_SLEW = 0.2
 export BRX_CLOCK_ECO_SETUP = 0.25
+# Largest branch (registers) that the third round of the routed clock
+# balance changes
+export BRX_CLOCK_ECO_LOCAL = 64
 
 # TIMING REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl

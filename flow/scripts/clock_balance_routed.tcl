@@ -10,7 +10,7 @@
 # 1. Late branches. A clock buffer whose loads see more than
 #    BRX_CLOCK_ECO_SLEW ns of slew, and whose registers arrive more than
 #    0.1 ns after the median, is made one size stronger, in up to three
-#    rounds.
+#    passes (in the third round, only above small branches; see below).
 # 2. Early branches. From the clock port down, each branch (a clock buffer
 #    or gate) whose registers all arrive before the window gets delay stages
 #    ahead of its clock input, as many as its own latest register allows.
@@ -19,8 +19,9 @@
 #    branch that arrives after the window, is taken out where the branch's
 #    earliest register allows. The first pass centres the window of
 #    BRX_CLOCK_ECO_WINDOW ns on the median, two more end it at the latest
-#    register after the first. Branches that clock an SRAM are left alone, since the SRAMs
-#    are clocked ahead on purpose.
+#    register after the first. In the third round only branches of up to
+#    BRX_CLOCK_ECO_LOCAL registers change. Branches that clock an SRAM are
+#    left alone, since the SRAMs are clocked ahead on purpose.
 #
 # 3. Registers short of setup. A register that captures with less than
 #    BRX_CLOCK_ECO_SETUP ns of setup slack gets stages of its own, as far as
@@ -142,6 +143,18 @@ proc eco_removable {inst loads} {
   expr {[eco_kind [lindex $loads 0]] in {buffer gate}}
 }
 
+# In the last round only branches of up to BRX_CLOCK_ECO_LOCAL registers
+# are changed. A stage added or removed above a larger branch changes a
+# trunk net, whose new wire moved whole subtrees by up to 0.1 ns against the
+# prediction on S8's database, while a leaf net's wire moves little.
+if {![info exists ::env(REPAIR_ROUND)]} {
+  set ::env(REPAIR_ROUND) 1
+}
+set eco_limit [expr {$::env(REPAIR_ROUND) >= 3 ? $::env(BRX_CLOCK_ECO_LOCAL) : 0}]
+proc eco_local {registers} {
+  expr {$::eco_limit == 0 || [llength $registers] <= $::eco_limit}
+}
+
 # Delay stages ahead of load pins on one net, until the first pin arrives
 # $delay ns later. Returns the delay reached and the number of stages.
 proc eco_delay {pins delay} {
@@ -213,7 +226,7 @@ foreach round {1 2 3} {
       }
       if {$worst <= $eco_slew} continue
       lassign [eco_below $output] registers macro
-      if {[llength $registers] == 0} continue
+      if {[llength $registers] == 0 || ![eco_local $registers]} continue
       lassign [eco_range $registers] branch_low branch_high
       if {$branch_high < $median + 0.1} continue
       replace_cell [$inst getName] sg13g2_buf_[expr {$size * 2}]
@@ -271,7 +284,7 @@ proc eco_delay_pass {floor high} {
           lappend next $load
         }
       }
-      if {[eco_removable $inst $next]} {
+      if {[eco_removable $inst $next] && [eco_local $registers]} {
         set excess [expr {min($branch_high - $high, $branch_low - $floor)}]
         set own [expr {[eco_arrival [get_pins [$inst getName]/X]] - [eco_arrival [eco_pin $iterm]]}]
         if {$branch_high > $high + $::eco_tolerance && $own <= $excess + $::eco_tolerance} {
@@ -299,6 +312,7 @@ proc eco_delay_pass {floor high} {
         }
       }
       lappend pending $output
+      if {![eco_local $registers]} continue
       set delay [expr {min($floor - $branch_low, $high - $branch_high)}]
       if {$delay <= $::eco_tolerance} continue
       lassign [eco_delay [list [eco_pin $iterm]] $delay] reached stages
