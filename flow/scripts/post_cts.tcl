@@ -705,6 +705,43 @@ foreach entry $moved {
 detailed_placement
 estimate_parasitics -placement
 
+# RESET SYNCHRONIZER REMOVAL
+# In scan shift the resets are timed like data from their ports (input delay
+# 0.0 ns from the register mean), and the first two stages of each reset
+# synchronizer take the port straight through its input buffer. In run S8
+# their removal check missed by 0.077 ns at fast, with u_rst_sync clocked
+# after the register mean. The functional SDC holds no hold check on the
+# resets, so the repair below does not see it. A delay cell (about 0.3 ns at
+# fast) ahead of the reset pins of the registers that a reset port reaches
+# through buffers alone covers it. Assertion is asynchronous and release is
+# synchronized, so the delay changes no function.
+set reset_pins {}
+foreach port {rst_n ring_rst_n} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+        lappend reset_pins [get_pins [$inst getName]/RESET_B]
+      }
+    }
+  }
+}
+foreach pin $reset_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+    -location [list [microns $x] [microns $y]] -buffer_name reset_delay -net_name reset_delay
+  puts "Reset synchronizer: a delay cell ahead of [get_full_name $pin]"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # SETUP AND HOLD REPAIR
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
