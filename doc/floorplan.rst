@@ -257,6 +257,12 @@ it place the gates and finish the balance:
 - A port register that arrives more than 0.2 ns after the register mean is
   hung on an earlier net of its own branch, 0.35 to 0.65 ns before the mean,
   through a buffer at the register and one at the tap, as in release 1.1.
+- The reset pins that ``rst_n`` and ``ring_rst_n`` reach through buffers
+  alone (both stages of each reset synchronizer) get an
+  ``sg13g2_dlygate4sd3_1`` ahead of them. In scan shift the resets are timed
+  like data from the register mean, and run S8 missed their removal check
+  by 0.077 ns at fast; the functional constraints hold no hold check on the
+  resets, so the flow's hold repair does not see it.
 
 ``make cts`` writes ``clocks_cts.txt`` (arrival, spread and clock-pin slew
 at each corner) and ``clock_tree_cts.txt`` (buffers by size, dummy loads,
