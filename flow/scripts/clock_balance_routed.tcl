@@ -20,8 +20,9 @@
 #    earliest register allows. The first pass centres the window of
 #    BRX_CLOCK_ECO_WINDOW ns on the median, two more end it at the latest
 #    register after the first. In the third round only branches of up to
-#    BRX_CLOCK_ECO_LOCAL registers change. Branches that clock an SRAM are
-#    left alone, since the SRAMs are clocked ahead on purpose.
+#    BRX_CLOCK_ECO_LOCAL registers change. Nothing changes right behind a
+#    clock gate (see eco_behind_gate). Branches that clock an SRAM are left
+#    alone, since the SRAMs are clocked ahead on purpose.
 #
 # 3. Registers short of setup. A register that captures with less than
 #    BRX_CLOCK_ECO_SETUP ns of setup slack gets stages of its own, as far as
@@ -155,6 +156,20 @@ proc eco_local {registers} {
   expr {$::eco_limit == 0 || [llength $registers] <= $::eco_limit}
 }
 
+# Whether a clock gate drives the net of a load pin. No stage is added or
+# removed there: the gates are sg13g2_slgcp_1, whose delay into their long
+# output nets moved by up to 0.25 ns against the prediction when a stage
+# changed their load (u_cg_det on S8's database). The branches below such a
+# net are changed instead, or the gate's own input.
+proc eco_behind_gate {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [string match sg13g2_*lgcp_* [[[$other getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
 # Delay stages ahead of load pins on one net, until the first pin arrives
 # $delay ns later. Returns the delay reached and the number of stages.
 proc eco_delay {pins delay} {
@@ -284,7 +299,7 @@ proc eco_delay_pass {floor high} {
           lappend next $load
         }
       }
-      if {[eco_removable $inst $next] && [eco_local $registers]} {
+      if {[eco_removable $inst $next] && [eco_local $registers] && ![eco_behind_gate $iterm]} {
         set excess [expr {min($branch_high - $high, $branch_low - $floor)}]
         set own [expr {[eco_arrival [get_pins [$inst getName]/X]] - [eco_arrival [eco_pin $iterm]]}]
         if {$branch_high > $high + $::eco_tolerance && $own <= $excess + $::eco_tolerance} {
@@ -312,7 +327,7 @@ proc eco_delay_pass {floor high} {
         }
       }
       lappend pending $output
-      if {![eco_local $registers]} continue
+      if {![eco_local $registers] || [eco_behind_gate $iterm]} continue
       set delay [expr {min($floor - $branch_low, $high - $branch_high)}]
       if {$delay <= $::eco_tolerance} continue
       lassign [eco_delay [list [eco_pin $iterm]] $delay] reached stages
@@ -334,7 +349,7 @@ proc eco_delay_pass {floor high} {
         set earliest [expr {min($earliest, $arrival)}]
       }
     }
-    if {[llength $early] > 0} {
+    if {[llength $early] > 0 && ![eco_behind_gate [sta::sta_to_db_pin [lindex $early 0]]]} {
       set delay [expr {min($floor - $earliest, $high - $latest)}]
       if {$delay > $::eco_tolerance} {
         lassign [eco_delay $early $delay] reached stages
@@ -391,7 +406,7 @@ foreach entry $short {
   set output [$inst findITerm Q]
   if {$clock_iterm eq "NULL" || $output eq "NULL"} continue
   set clock_pin [eco_pin $clock_iterm]
-  if {![dict exists $clk_pins [get_full_name $clock_pin]]} continue
+  if {![dict exists $clk_pins [get_full_name $clock_pin]] || [eco_behind_gate $clock_iterm]} continue
   set launch [get_property [eco_pin $output] slack_max]
   set delay [expr {min($goal - $slack, $launch - $goal, $high - [eco_arrival $clock_pin])}]
   if {$delay <= $eco_tolerance} continue
