@@ -329,6 +329,13 @@ changes (about 110 cells, 60 buffers resized) came out about 0.12 ns later
 on average than predicted and up to 0.25 ns later behind the detector's
 gate, whose ``sg13g2_slgcp_1`` drives 365 um of wire; a later round's small
 changes came out within 0.01 ns (0.520 ns predicted, 0.523 ns extracted).
+Since commit 2fabf83 no stage is added or removed on a net that a clock
+gate drives. In run S9 (commit 2fabf83) the three rounds predicted 0.363,
+0.342 and 0.323 ns, the extractions after them read 0.708, 0.533 and
+0.415 ns, and the final clock report 0.410 ns against the limit of
+0.35 ns. The long balance taps of the step after the tree and the gates
+that drive long nets moved most (``runs/k1_routed_clock_balance.rst``,
+``runs/s9_signoff.rst``).
 
 Flow and checks
 ---------------

@@ -10,10 +10,23 @@ TopMetal1 and TopMetal2 is left to the chip.
 
 The behaviour at the ports is specified in :doc:`interface`, and the
 floorplan and grid in :doc:`floorplan`. Figures marked S6 come from run S6,
-layout of commit 79ecd9e (final stage), which is release 1.1. The views of
-release 1.2 have not been measured yet, because its first full run (S8)
-stopped ``make views`` on timing misses, so every figure here is release
-1.1's. S6 is one
+layout of commit 79ecd9e (final stage), which is release 1.1, and every
+figure in the sections below is release 1.1's. Release 1.2 is not signed
+off (see the README), so its views are not handed off; its second full run
+(S9, commit 2fabf83, final stage) built them, and ``make views`` passed
+there with the damaged views rejected:
+
+- virtual clock latencies ``clk_io`` 5.162, 3.262 and 2.224 ns and
+  ``ring_clk_io`` 1.606, 1.016 and 0.687 ns at slow, typ and fast (the mean
+  register arrival on each corner's SPEF of the views; release 1.1: 2.474,
+  1.589 and 1.102 ns for ``clk_io``), with ``clk`` hold spreads of 0.492,
+  0.311 and 0.212 ns;
+- the hand-off constraints against the flow's, every corner and mode:
+  within 0.002 ns;
+- the models against the flat netlist at chip level: within 0.005 ns at
+  slow, typ and fast (limit 0.020 ns).
+
+S6 is one
 ``make signoff`` from a clean checkout of that commit, and its ``make
 views`` wrote the views below. S6's databases equal S4's (commit 2de30bc)
 up to the routed repair stage, which in S6 also upsized one buffer.

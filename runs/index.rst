@@ -37,6 +37,8 @@ C0     175c960   clock tree      -1.742    n/a        +0.040   n/a       n/a    
 C1     trials    clock tree      see C1    n/a        n/a      n/a       n/a    16 trials on C0
 S7     8f9f693   clock tree      -0.274    n/a        +0.042   n/a       n/a    stopped
 S8     62daaae   sign-off        -0.060    -0.096     -0.077   0         0      894,857 cell um2, 57.6%
+K1-K6  trials    routed repair   see K1    n/a        n/a      0         0      on S8's database
+S9     2fabf83   sign-off        +0.044    0.00       +0.029   0         0      900,253 cell um2, 57.7%
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -58,7 +60,12 @@ flow's estimated figures after its repair there (``scan_en`` and
 ``test_mode`` free), and C1 tried trees on C0's placement. S8, the first
 full run of release 1.2, ended in SIGNOFF FAIL on setup, shift-mode removal
 (the hold column) and the setup goal, and its clock spread failed the final
-clock report.
+clock report. K1 to K6 ran the routed clock balance on S8's routed database
+and compare each round's prediction with the next extraction. S9, the
+second full run of release 1.2, passed every timing class (hold column:
+the worst of hold and removal) and ended in SIGNOFF FAIL on two stale
+pending rows left from S8, with the setup goal open (+0.044 ns against
++0.2 ns) and the final clock report's spread at 0.410 ns.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
@@ -67,4 +74,5 @@ Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`t1_t2_antenna_port_buffers`, :doc:`s2_port_skew`, :doc:`s4_signoff`
 (with S3), :doc:`t4_capacitance`, :doc:`s5_s6_signoff`,
 :doc:`b1_power_baseline`, :doc:`c1_clock_tree_trials` (with C0),
-:doc:`s8_signoff` (with S7).
+:doc:`s8_signoff` (with S7), :doc:`k1_routed_clock_balance`,
+:doc:`s9_signoff`.

@@ -19,15 +19,19 @@ the same build ended in `SIGNOFF PASS` too
 buildable from its commit, as does release 1.0 (commit fd38cfd, run S1).
 
 Release 1.2, a power recovery by register-bank clock gating and a leaner
-clock tree, is under way on main and is **not signed off**. Its first full
-run, S8 at commit 62daaae, met both power targets (34.5 mW in total against
-47, 14.2 mW in the clock group against 17) but ended in `SIGNOFF FAIL` on
-setup (-0.060 ns), on shift-mode removal (-0.077 ns) and on the setup goal
-(+0.2 ns), and the register arrival spread of `clk` at slow was 1.171 ns
-against 0.35 ns ([runs/s8_signoff.rst](runs/s8_signoff.rst)). Each miss is
-a row of `signoff/pending` with its cause. Main's RTL is release 1.2's:
-the register-bank gates entered at commit bd83cce for the plan change of
-release 1.2, as the RTL freeze rule allows.
+clock tree, is under way on main and is **not signed off**. Its second full
+run, S9 at commit 2fabf83, met both power targets (35.8 mW in total against
+47, 15.5 mW in the clock group against 17) and passed setup, hold and
+removal at every corner and mode, but the register arrival spread of `clk`
+at slow is 0.410 ns against 0.35 ns and setup at slow is +0.044 ns against
+the goal of +0.2 ns ([runs/s9_signoff.rst](runs/s9_signoff.rst)). Both are
+rows of `signoff/pending` with their cause. The first full run, S8 at commit
+62daaae, had spread by 1.171 ns ([runs/s8_signoff.rst](runs/s8_signoff.rst)).
+Main's RTL is release 1.2's: the register-bank gates entered at commit
+bd83cce for the plan change of release 1.2, as the RTL freeze rule allows.
+The figures of this README come from runs S6 (release 1.1), S8 and S9, as
+each table says; commits after 2fabf83 change only documents, run records
+and the list of open items (`signoff/pending`).
 
 ## Targets and results
 
@@ -63,26 +67,26 @@ unless the run column says otherwise.
 
 ### Release 1.2 so far
 
-Figures of run S8, one `make signoff` from a clean clone of commit 62daaae
-([runs/s8_signoff.rst](runs/s8_signoff.rst)), against the targets of
-release 1.2 and the figures of S6.
+Figures of run S9, one `make signoff` from a clean clone of commit 2fabf83
+([runs/s9_signoff.rst](runs/s9_signoff.rst)), against the targets of
+release 1.2 and the figures of S8 (commit 62daaae) and S6.
 
-| Target | Limit | S8 | S6 |
-| --- | --- | --- | --- |
-| Power, workload, typical | at most 47 mW | 34.46 mW | 64.69 mW |
-| Clock group | at most 17 mW | 14.16 mW | 30.48 mW |
-| Sequential group | reported | 10.54 mW | 24.39 mW |
-| Setup slack, slow, `func` | at least +0.2 ns | **-0.060 ns** | +0.606 ns |
-| Hold and removal, all corners and modes | >= 0 | **-0.077 ns** (removal, shift, fast) | +0.059 ns |
-| Register spread of `clk`, slow, final layout | 0.35 ns | **1.171 ns** | 0.586 ns |
-| Port skew of `clk`, slow | 0.5 ns | 0.397 ns | 0.209 ns |
-| Clock-pin slew, typical | 150 ps | 84 ps | 88 ps |
-| DRC, LVS, antenna, routing, IR, capacitance | clean | clean (89 diodes, IR 0.141/0.165%) | clean |
-| Logic cells (buffers and ties aside) | - | 32,250 | 39,888 |
-| Placed cells | - | 49,118 | 57,105 |
-| Clock gates | - | 103 | 3 |
-| Bench, five runs (processor time) | 40 s | **90.4 s** | 36.6 s |
-| Mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 26 of 30, 16 of 20 |
+| Target | Limit | S9 | S8 | S6 |
+| --- | --- | --- | --- | --- |
+| Power, workload, typical | at most 47 mW | 35.78 mW | 34.46 mW | 64.69 mW |
+| Clock group | at most 17 mW | 15.48 mW | 14.16 mW | 30.48 mW |
+| Sequential group | reported | 10.54 mW | 10.54 mW | 24.39 mW |
+| Setup slack, slow, `func` | at least +0.2 ns | **+0.044 ns** | -0.060 ns | +0.606 ns |
+| Hold and removal, all corners and modes | >= 0 | +0.029 ns (hold, fast) | -0.077 ns (removal, shift, fast) | +0.059 ns |
+| Register spread of `clk`, slow, final layout | 0.35 ns | **0.410 ns** | 1.171 ns | 0.586 ns |
+| Port skew of `clk`, slow | 0.5 ns | 0.273 ns | 0.397 ns | 0.209 ns |
+| Clock-pin slew, typical | 150 ps | 79 ps | 84 ps | 88 ps |
+| DRC, LVS, antenna, routing, IR, capacitance | clean | clean (IR 0.135/0.172%) | clean | clean |
+| Logic cells (buffers and ties aside) | - | 32,250 | 32,250 | 39,888 |
+| Placed cells | - | 49,518 | 49,118 | 57,105 |
+| Clock gates | - | 103 | 103 | 3 |
+| Bench, five runs (processor time) | 40 s | **79 s** | 90.4 s | 36.6 s |
+| Mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 26 of 30, 16 of 20 |
 
 ## Status
 
@@ -99,7 +103,8 @@ a report, a review finding or a failing test, named in its commit. The only
 such change so far is the register-bank gating of release 1.2 (commit
 bd83cce, for the plan change and design-review findings DR11 to DR14).
 
-Release 1.2, done on main and shown in run S8 unless stated:
+Release 1.2, done on main and shown in runs S8 and S9 (the same in both
+unless stated):
 
 - Power baseline of release 1.1 (run B1,
   [runs/b1_power_baseline.rst](runs/b1_power_baseline.rst)): 30.48 of
@@ -111,9 +116,9 @@ Release 1.2, done on main and shown in run S8 unless stated:
   `make gate-banks` checks every gate and its flop count on the synthesized
   netlist. The locked testbench passes all five runs, and equivalence,
   crossings, structure, gate-level simulation, coverage, the scan shift
-  simulation through all eight chains and the reset simulation pass in S8.
-  Mutants: 28 of 30 and 17 of 20, every survivor proved equivalent by
-  `make mutant-proof`.
+  simulation through all eight chains and the reset simulation pass in S8
+  and S9. Mutants: 28 of 30 and 17 of 20, every survivor proved equivalent
+  by `make mutant-proof`.
 - Placement of the descriptor queue as an array of entry tiles, each with
   its gate, before global placement, and every other gate at the centroid
   of its registers. A tree of small buffers without dummy loads, post-tree
@@ -124,31 +129,46 @@ Release 1.2, done on main and shown in run S8 unless stated:
   gate's stages, subtree delay and lateness, and the clock cells' power),
   and the spread limit of 0.35 ns in the final clock report, which
   `clock-report-final-bad` shows rejecting a damaged layout.
-- Power goals in the sign-off configuration, met in S8.
+- Power goals in the sign-off configuration, met in S8 and S9.
+- Clock balance on the routed, extracted database
+  (`flow/scripts/clock_balance_routed.tcl`, in the routed repair stage, up
+  to three rounds; [doc/floorplan.rst](doc/floorplan.rst), section Repair
+  on the routed design): it took the spread from 1.2 ns to 0.41 ns in S9.
+  The trials on S8's database are in
+  [runs/k1_routed_clock_balance.rst](runs/k1_routed_clock_balance.rst).
+- A delay cell ahead of each reset synchronizer's reset pins: shift-mode
+  removal at fast went from -0.077 ns (S8) to +0.336 ns (S9).
 - Design review DR11 to DR14 in [doc/design_review.rst](doc/design_review.rst).
 - Control mutant 105 is caught by the stale-chain testbench.
 - The antenna loop after detailed routing stops when `check_antennas` finds
-  no violation. S8 routed once there, with 13 diodes.
+  no violation (S8 routed once there, with 13 diodes); the loop of the
+  routed repair stage does the same since commit d87b87a.
 
 Release 1.2, open (each sign-off miss is a row of `signoff/pending`):
 
-- The register arrival spread of `clk` at slow is 1.171 ns on S8's final
-  layout against 0.35 ns. The balance step reached 0.491 ns on its
-  placement estimate, but the gated subtrees of the detector and the
-  formatter came out early and the queue entries late once extracted. A
-  balance on extracted parasitics is the next step.
-- From that spread: setup at slow misses by 0.060 ns (`rpt_ready` to
-  `u_fmt.report_count`), shift-mode removal by 0.077 ns (`rst_n` to the
-  reset synchronizer), and the setup goal of +0.2 ns is missed.
-- `make views` stopped in S8 at the comparison of the hand-off constraints,
-  which reported the same misses, so the chip-level model check did not run
-  and [doc/integration.rst](doc/integration.rst) still gives release 1.1's
-  figures from S6.
-- The bench takes 90.4 s of processor time in S8 against 40 s, because
-  every gate is a derived clock in simulation. Sign-off passes the bench
-  with a note, and gate-level simulation took 2,406 s (909 s in S6).
+- The register arrival spread of `clk` at slow is 0.410 ns on S9's final
+  layout against 0.35 ns (S8 1.171 ns; 0.277 ns at typ, 0.264 ns at fast).
+  Each round of the routed balance predicted 0.32 to 0.36 ns, and each
+  reroute moved the result out by 0.09 to 0.35 ns, most behind the long
+  balance taps that the step after the tree leaves (up to 1,500 um from a
+  single driver) and the `sg13g2_slgcp_1` gates that drive long nets.
+  Keeping those taps short is the next step. Three approaches have now
+  missed the limit: the balance after the tree on estimated wires (S8), the
+  routed balance in its trial versions on S8's database (K1 to K6, best
+  0.418 ns) and in full (S9).
+- Setup at slow is +0.044 ns against the goal of +0.2 ns, on `rpt_ready` to
+  `u_fmt.report_count[10]`: 3.3 ns of logic (a ripple increment with
+  `rpt_ready` at its start) after the 4.3 ns input budget, with the
+  registers already clocked 0.27 ns after the mean.
+- `make views` passed in S9 (hand-off constraints within 0.002 ns of the
+  flow's, models within 0.005 ns of the flat netlist at chip level), but
+  [doc/integration.rst](doc/integration.rst) keeps release 1.1's tables
+  until release 1.2 is signed off; it lists S9's main figures.
+- The bench takes 79 s of processor time in S9 (90.4 s in S8) against 40 s,
+  because every gate is a derived clock in simulation. Sign-off passes the
+  bench with a note, and gate-level simulation took 2,220 s (909 s in S6).
 - The release run and `runs/signoff.csv` for release 1.2 wait for a
-  candidate that passes.
+  candidate that passes; `runs/signoff.csv` is still release 1.1's (S6).
 
 Closed, release 1.1:
 
@@ -242,7 +262,8 @@ repair stage, then runs the whole sign-off (`signoff run
 signoff/maumee_brx.toml`), every own check and `make views`, and fails if
 any of them fails. It took 1.9 hours on 8 threads in S6 (flow 58 minutes, sign-off 40, own
 checks and views 13), with the last checks of S5 beside its flow, and 1.7
-hours in S5 alone. S8 took 2.0 hours. It runs outside CI. `make views` writes the hand-off views into `build/views`, and
+hours in S5 alone. S8 took 2.0 hours, S9 with three rounds of the routed
+clock balance 2.3 hours. It runs outside CI. `make views` writes the hand-off views into `build/views`, and
 `signoff run signoff/maumee_brx.toml --release` judges a finished build
 against the release bars. `make bench` runs the five testbench runs alone,
 and `make stale-bench` the stale-chain testbench.
