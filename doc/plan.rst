@@ -141,6 +141,7 @@ Gate                                        Clock     Enable                    
 ``u_corr.u_latency.g_start[i].u_cg_start``  clk       ``run & start``, ``write_ptr == i``  ``stored_start``  20     16
 ``u_corr.u_latency.u_cg_reading``           clk       ``run & stop``                       ``reading``       1      16
 ``u_fmt.g_word[i].u_cg_word``               clk_fmt   ``push``, ``write_ptr == i``         ``stored_word``   9      33
+``u_fmt.u_cg_count``                        clk_fmt   ``count_pending``                    ``count_total``   1      16
 ``u_det.u_trace.u_cg_bits``                 clk_det   ``arrived``                          ``bits``          1      256
 ``u_det.u_trace.u_cg_report``               clk_det   report load or shift                 ``report``        1      288
 ``u_ring.u_cg_cfg_send``                    ring_clk  ``cfg_start``                        ``cfg_send``      1      76
@@ -149,11 +150,22 @@ Gate                                        Clock     Enable                    
 ``u_ring.u_cg_status_ring``                 ring_clk  ``status_load``                      ``status_ring``   1      136
 ==========================================  ========  ===================================  ================  =====  =====
 
-The hundred gates hold 4,225 flops. With the unit gates (``u_cg_det``,
+The hundred gates of commit bd83cce hold 4,225 flops. With the unit gates (``u_cg_det``,
 ``u_cg_fmt``, ``u_cg_bist``) the netlist of ``make synth`` at commit bd83cce
 has 103 ``sg13g2_slgcp_1`` and the flop counts above behind them
 (``make gate-banks``). It has the same 7,383 flops as release 1.1 and 32,250
 logic cells, buffers and ties aside, against 39,888 in run S6.
+
+The report counter's gate came later, out of the setup report of run S9
+(commit 2fabf83). There ``rpt_ready`` reached ``report_count`` through the
+carry of its increment, since synthesis put the accepted last word at the
+start of the carry chain: 3.3 ns of logic after the 4.3 ns input budget and
++0.044 ns of slack at the slow corner. The counter is now two registers. An
+accepted last word sets ``count_pending`` (one flop, whose enable is the
+only logic that ``rpt_ready`` reaches), and ``count_total`` (16 flops)
+increments one cycle later behind its own gate. ``report_count`` is their
+sum, the same value in every cycle as the single counter before, and stops
+at 65,535 as before. This adds one gate and one flop to the counts above.
 
 Most enables are a register or a pointer compare. Three go deeper, and each
 stays gated because its release 1.1 path had room to spare at the slow corner.
@@ -184,7 +196,6 @@ and slacks are those of release 1.1 (run S6, slow corner).
 ====================================  =====  ============================================================================
 Bank                                  Flops  Reason
 ====================================  =====  ============================================================================
-``u_fmt.report_count``                   16  enable contains ``rpt_ready`` (accepted last word)
 ``u_ring.held_cfg``                      76  enable from ``ring_cap`` and ``ring_upd``
 ``u_ring.shift_reg``                    212  enable from ``ring_cap`` and ``ring_upd``
 ``u_corr.u_queue.desc_data``             41  launches the worst path of release 1.1 (+0.606 ns, ``GATE`` of ``u_cg_det``)

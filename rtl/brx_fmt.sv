@@ -134,13 +134,34 @@ module brx_fmt (
   end
 
   // REPORT COUNTER
-  assign accept_last = rpt_valid & rpt_ready & rpt_last;
+  // An accepted last word sets count_pending, and the increment of
+  // count_total follows one cycle later, so rpt_ready reaches one flop
+  // through one AND and never the carry of the increment. report_count,
+  // the sum of the two, is the count of every report accepted before this
+  // cycle, as a single counter would hold it, and stops at 16'hFFFF.
+  // count_total loads only behind count_pending, so it has its own gate.
+  logic [15:0] count_total;
+  logic        count_pending;
+  logic        count_clk;
+
+  assign accept_last  = rpt_valid & rpt_ready & rpt_last;
+  assign report_count = count_total + 16'(count_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      report_count <= 16'd0;
-    else if (accept_last & (report_count != 16'hFFFF))
-      report_count <= report_count + 16'd1;
+      count_pending <= 1'b0;
+    else
+      count_pending <= accept_last & (report_count != 16'hFFFF);
+  end
+
+  brx_clock_gate u_cg_count (
+    .clk(clk), .enable(count_pending), .test_enable(scan_en), .gated_clk(count_clk));
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      count_total <= 16'd0;
+    else
+      count_total <= count_total + 16'd1;
   end
 
   // STATUS

@@ -10,6 +10,7 @@ EXPECTED = [
     (r"u_corr\.u_latency\.g_start\[\d+\]\.u_cg_start", 20, 16),
     (r"u_corr\.u_latency\.u_cg_reading", 1, 16),
     (r"u_fmt\.g_word\[\d+\]\.u_cg_word", 9, 33),
+    (r"u_fmt\.u_cg_count", 1, 16),
     (r"u_det\.u_trace\.u_cg_bits", 1, 256),
     (r"u_det\.u_trace\.u_cg_report", 1, 288),
     (r"u_ring\.u_cg_cfg_send", 1, 76),
