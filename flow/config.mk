@@ -80,8 +80,10 @@ export BRX_CLOCK_SINK_REACH = 150
 # Gates and leaf buffers whose registers arrive further than this (ns, slow)
 # from the register mean are moved after the tree
 export BRX_CLOCK_WINDOW = 0.12
-# Reach (um) of a moved leaf or gate to its new tap, and leaf passes
+# Reach (um) of a moved leaf or gate to its new tap, the longest segment
+# (um) of a tap wire between repeaters, and leaf passes
 export BRX_CLOCK_TAP_REACH = 1500
+export BRX_CLOCK_TAP_SEGMENT = 400
 export BRX_CLOCK_LEAF_PASSES = 1
 # Clock balance on the routed, extracted database (clock_balance_routed.tcl):
 # the register arrival window (ns, slow) that it aims at, 0.11 ns inside the

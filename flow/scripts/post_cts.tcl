@@ -214,11 +214,14 @@ estimate_parasitics -placement
 # more than BRX_CLOCK_WINDOW ns from the register mean (slow, estimated) is
 # moved. A late one, or an early gate, is hung through a buffer on another
 # net of its own branch that gives the right arrival, the nearest within
-# BRX_CLOCK_TAP_REACH um with a free load and not below it. An early leaf,
-# or a gate with no such net, gets buffer stages ahead of its clock input,
-# the last one an sg13g2_buf_4 where it drives registers. Gates are balanced
-# twice, because a gate behind another moves with it, and leaves
-# BRX_CLOCK_LEAF_PASSES times.
+# BRX_CLOCK_TAP_REACH um with a free load and not below it. A tap wire
+# longer than BRX_CLOCK_TAP_SEGMENT um is cut by repeaters into equal
+# segments, because a long wire from one driver has slow edges whose delay
+# moves by tenths of a nanosecond each time routing changes its path or
+# layers. An early leaf, or a gate with no such net, gets buffer stages
+# ahead of its clock input, the last one an sg13g2_buf_4 where it drives
+# registers. Gates are balanced twice, because a gate behind another moves
+# with it, and leaves BRX_CLOCK_LEAF_PASSES times.
 set window $::env(BRX_CLOCK_WINDOW)
 
 proc clk_register_mean {} {
@@ -331,6 +334,11 @@ proc registers_below {net} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+# Segments of a tap wire of the given length (um)
+proc tap_segments {length} {
+  expr {max(1, int(ceil($length / $::env(BRX_CLOCK_TAP_SEGMENT))))}
+}
+
 proc balance_clock {kind window} {
   lassign [clk_register_mean] mean spread
 
@@ -417,7 +425,8 @@ proc balance_clock {kind window} {
   foreach entry $late {
     lassign $entry inst input offset input_arrival
     set own [[$inst findITerm [expr {$kind eq "gates" ? "GCLK" : "X"}]] getNet]
-    # The tap buffer and its wire are taken as 0.1 ns and 0.2 ns a millimetre.
+    # Each buffer of the tap and its segment of wire are taken as 0.1 ns,
+    # and the wire as 0.2 ns a millimetre of segment length.
     set wanted [expr {$input_arrival - $offset}]
     lassign [$input getAvgXY] found x y
     set best ""
@@ -426,7 +435,8 @@ proc balance_clock {kind window} {
       lassign $candidate net arrival net_x net_y
       if {$net eq $own} continue
       set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-      set predicted [expr {$arrival + 0.1 + 0.2e-3 * [microns $distance]}]
+      set segments [tap_segments [microns $distance]]
+      set predicted [expr {$arrival + 0.1 * $segments + 0.2e-3 * [microns $distance] / $segments}]
       if {$predicted > $wanted + 0.05 || $predicted < $wanted - 0.1} continue
       set loads [input_loads $net]
       if {[dict exists $taken $net]} {
@@ -461,13 +471,31 @@ proc balance_clock {kind window} {
   estimate_parasitics -placement
 
   # A buffer at the tap keeps the long wire off the earlier net, whose other
-  # branches it would slow.
+  # branches it would slow. Repeaters, placed from the load back to the tap,
+  # cut a long wire into equal segments.
+  set repeaters 0
   foreach entry $reconnect {
     lassign $entry inst input net tap_x tap_y
     lassign [$input getAvgXY] found x y
-    set cell [buffer_for [expr {0.01 + 0.0002 * [microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]}]]
-    insert_buffer -buffer_cell $cell -load_pins [list [get_pins [$inst getName]/[[$input getMTerm] getName]]] \
+    set length [microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+    set segments [tap_segments $length]
+    set cell [buffer_for [expr {0.01 + 0.0002 * $length / $segments}]]
+    set pins [list [get_pins [$inst getName]/[[$input getMTerm] getName]]]
+    for {set segment [expr {$segments - 1}]} {$segment > 0} {incr segment -1} {
+      set fraction [expr {double($segment) / $segments}]
+      set repeater_x [expr {$tap_x + ($x - $tap_x) * $fraction}]
+      set repeater_y [expr {$tap_y + ($y - $tap_y) * $fraction}]
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [microns $repeater_x] [microns $repeater_y]] -buffer_name clock_tap_repeater -net_name clock_tap
+      set buffer [[driver_of [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
+      set pins [list [get_pins [$buffer getName]/A]]
+      incr repeaters
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins \
       -location [list [microns $tap_x] [microns $tap_y]] -buffer_name clock_balance_tap -net_name clock_balance
+  }
+  if {$repeaters > 0} {
+    puts "Clock balance: $repeaters repeaters on tap wires longer than $::env(BRX_CLOCK_TAP_SEGMENT) um"
   }
   estimate_parasitics -placement
 
@@ -510,8 +538,40 @@ proc balance_clock {kind window} {
 # CLOCK SLEW
 # The tree builder sizes its buffers for the wire it expects, and some nets
 # inside the tree end with slow edges that delay their leaves by up to
-# 0.3 ns. A clock buffer whose loads see more than 0.1 ns of slew at slow
-# is made one size stronger, in up to three rounds.
+# 0.3 ns. A clock gate (the kit has it in one size only) whose loads see
+# more than 0.15 ns of slew at slow gets an sg13g2_buf_8 at its output.
+# Then a clock buffer whose loads see more than 0.1 ns of slew at slow is
+# made one size stronger, in up to three rounds.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+set gate_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL" || [worst_load_slew $output] <= 0.15} continue
+  set pins {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [[$inst findITerm GCLK] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list [microns $x] [microns $y]] \
+    -buffer_name clock_gate_buf -net_name clock_gate_out
+  incr gate_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Clock slew: $gate_buffers clock gates with slow output edges buffered"
+
 foreach round {1 2 3} {
   set upsized 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -519,13 +579,7 @@ foreach round {1 2 3} {
     if {![regexp {^sg13g2_buf_(2|4|8)$} $master -> size]} continue
     set output [[$inst findITerm X] getNet]
     if {$output eq "NULL" || [clock_port_of $output] eq ""} continue
-    set worst 0.0
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-      set worst [expr {max($worst, $slew)}]
-    }
-    if {$worst > 0.1} {
+    if {[worst_load_slew $output] > 0.1} {
       replace_cell [$inst getName] sg13g2_buf_[expr {$size * 2}]
       incr upsized
     }
