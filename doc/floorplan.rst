@@ -243,6 +243,11 @@ it place the gates and finish the balance:
   driver are grouped by eights within 80 um and get a buffer each, at least
   a ``sg13g2_buf_4``. The builder still hangs some registers of sparse
   branches on distant leaves.
+- A clock gate whose loads see more than 0.15 ns of slew at slow gets an
+  ``sg13g2_buf_8`` at its output (``clock_gate_buf``). The kit's gate comes
+  in one size, ``sg13g2_slgcp_1``, and some gates drove their subtree's root
+  over several hundred um of wire (0.64 ns of slew behind ``u_cg_fmt`` in
+  run S9), where every change of that wire moved the whole subtree.
 - A clock buffer whose loads see more than 0.1 ns of slew at slow is made
   one size stronger, in up to three rounds. Some inner nets of the lean
   tree ended with slow edges that delayed their leaves by up to 0.3 ns.
@@ -252,8 +257,14 @@ it place the gates and finish the balance:
   buffer sized to its wire on another net of its own branch (never outside
   its gate) whose arrival, with 0.1 ns for the buffer and 0.2 ns per mm of
   wire, puts it at the mean. The new tap is the nearest such point within
-  ``BRX_CLOCK_TAP_REACH`` (1500 um) that has a free load. An early leaf gets
-  buffer stages ahead of its registers instead.
+  ``BRX_CLOCK_TAP_REACH`` (1500 um) that has a free load. A tap wire longer
+  than ``BRX_CLOCK_TAP_SEGMENT`` (400 um) is cut into equal segments by
+  repeaters (``clock_tap_repeater``) of the tap buffer's size, and each
+  repeater is counted as another 0.1 ns. In run S9, 82 of the 236 taps were
+  longer than 400 um (up to 1,235 um), and routing moved the registers
+  behind the longest by up to 0.4 ns against the routed balance's
+  prediction. An early leaf gets buffer stages ahead of its registers
+  instead.
 - A port register that arrives more than 0.2 ns after the register mean is
   hung on an earlier net of its own branch, 0.35 to 0.65 ns before the mean,
   through a buffer at the register and one at the tap, as in release 1.1.
