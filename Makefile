@@ -205,7 +205,7 @@ clock-tree-report-final:
 # or fanout fail or the register arrival spread of clk is wider than
 # BRX_CLOCK_ECO_WINDOW, balances the clock (clock_balance_routed.tcl),
 # repairs those paths and nets, reroutes them and writes 5_route.odb again.
-# The repair finds its targets from the timer. Up to three rounds run, each
+# The repair finds its targets from the timer. Up to four rounds run, each
 # judged on a fresh extraction, and a last extraction reports the result.
 # Each round writes the clock arrivals that it predicts (clock_eco_N.txt).
 ANTENNA_MARGIN := $(shell sed -n 's/^export BRX_ANTENNA_MARGIN = //p' flow/config.mk)
@@ -222,11 +222,11 @@ REPAIR_RUN = RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) \
   openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/repair_routed.tcl
 
 repair-routed:
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5; do \
 	  REPAIR_STEP=extract $(REPAIR_RUN) > $(REPORTS)/repair_extract_$$round.log 2>&1 \
 	    || { tail -20 $(REPORTS)/repair_extract_$$round.log; exit 1; }; \
 	  grep '^REPAIR' $(REPORTS)/repair_extract_$$round.log; \
-	  if [ $$round = 4 ] || ! grep -qx repair $(REPORTS)/repair_routed.txt; then break; fi; \
+	  if [ $$round = 5 ] || ! grep -qx repair $(REPORTS)/repair_routed.txt; then break; fi; \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_repair_$$round.odb && \
 	  REPAIR_ROUND=$$round REPAIR_STEP=repair $(REPAIR_RUN) > $(REPORTS)/repair_routed_$$round.log 2>&1 \
 	    || { tail -20 $(REPORTS)/repair_routed_$$round.log; exit 1; }; \

@@ -320,17 +320,21 @@ timer on the extracted parasitics as it goes:
    window gets ``sg13g2_buf_2`` (about 0.1 ns) and ``sg13g2_dlygate4sd1_1``
    (about 0.2 ns) stages ahead of its clock input, as far as its latest
    register allows, and early registers on a leaf net get stages of their
-   own. A delay stage of this balance or of the balance after the tree ahead
-   of a branch that arrives after the window is taken out. The first pass
+   own. A stage may take a branch past the window's start as far as its
+   latest register allows, since the smallest stage is 0.1 ns and a branch
+   0.08 ns early would otherwise stay where it is. A delay stage of this
+   balance or of the balance after the tree ahead of a branch that arrives
+   after the window is taken out. The first pass
    centres the window on the median, two more end it at the latest register.
    Branches that clock an SRAM are left alone.
 3. A register that captures with less setup slack than
    ``BRX_CLOCK_ECO_SETUP`` gets stages ahead of its own clock pin, as far as
-   the paths that it launches and the window allow (``rpt_ready`` to
-   ``u_fmt.report_count``, 3.3 ns of logic after the 4.3 ns budget).
+   the paths that it launches and the window's end of step 2 allow. Up to
+   run S9 this took ``rpt_ready`` to ``u_fmt.report_count`` (3.3 ns of logic
+   after the 4.3 ns budget) past the window, further in each round.
 
-Up to three rounds run, each on a fresh extraction, and a fourth extraction
-reports the result. The third round changes only branches of up to
+Up to four rounds run, each on a fresh extraction, and a fifth extraction
+reports the result. The third and fourth rounds change only branches of up to
 ``BRX_CLOCK_ECO_LOCAL`` (64) registers: a stage added or removed above a
 larger branch changes a trunk net, whose new wire moved whole subtrees by up
 to 0.1 ns against the prediction. Each round writes the arrivals that it predicts

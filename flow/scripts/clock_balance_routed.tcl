@@ -10,23 +10,23 @@
 # 1. Late branches. A clock buffer whose loads see more than
 #    BRX_CLOCK_ECO_SLEW ns of slew, and whose registers arrive more than
 #    0.1 ns after the median, is made one size stronger, in up to three
-#    passes (in the third round, only above small branches; see below).
+#    passes (from the third round on, only above small branches; see below).
 # 2. Early branches. From the clock port down, each branch (a clock buffer
 #    or gate) whose registers all arrive before the window gets delay stages
-#    ahead of its clock input, as many as its own latest register allows.
+#    ahead of its clock input, as many as its own latest register allows, even past the window's start.
 #    Registers on a leaf net that are still early get stages of their own.
 #    A stage that this stage or the balance after the tree added, ahead of a
 #    branch that arrives after the window, is taken out where the branch's
 #    earliest register allows. The first pass centres the window of
 #    BRX_CLOCK_ECO_WINDOW ns on the median, two more end it at the latest
-#    register after the first. In the third round only branches of up to
+#    register after the first. From the third round on only branches of up to
 #    BRX_CLOCK_ECO_LOCAL registers change. Nothing changes right behind a
 #    clock gate (see eco_behind_gate). Branches that clock an SRAM are left
 #    alone, since the SRAMs are clocked ahead on purpose.
 #
 # 3. Registers short of setup. A register that captures with less than
 #    BRX_CLOCK_ECO_SETUP ns of setup slack gets stages of its own, as far as
-#    the paths that it launches and the window allow.
+#    the paths that it launches and the window's end of step 2 allow.
 #
 # New cells stand beside the pin that they drive, so their nets are short and
 # the timer's figures here hold after legalization and routing. The stages
@@ -144,7 +144,7 @@ proc eco_removable {inst loads} {
   expr {[eco_kind [lindex $loads 0]] in {buffer gate}}
 }
 
-# In the last round only branches of up to BRX_CLOCK_ECO_LOCAL registers
+# From the third round on only branches of up to BRX_CLOCK_ECO_LOCAL registers
 # are changed. A stage added or removed above a larger branch changes a
 # trunk net, whose new wire moved whole subtrees by up to 0.1 ns against the
 # prediction on S8's database, while a leaf net's wire moves little.
@@ -171,8 +171,11 @@ proc eco_behind_gate {iterm} {
 }
 
 # Delay stages ahead of load pins on one net, until the first pin arrives
-# $delay ns later. Returns the delay reached and the number of stages.
-proc eco_delay {pins delay} {
+# $target ns later, with no more than $limit ns in all. A stage may go past
+# the target as far as the limit allows, because the smallest stage is
+# 0.1 ns: a branch 0.08 ns early with room above it is delayed, not left.
+# Returns the delay reached and the number of stages.
+proc eco_delay {pins target limit} {
   set reference [lindex $pins 0]
   set start [eco_arrival $reference]
   set sum_x 0
@@ -187,19 +190,21 @@ proc eco_delay {pins delay} {
   set stages 0
   set reached 0.0
   while {$stages < 12} {
-    # The largest stage that keeps within the delay and its tolerance
-    set remaining [expr {$delay - $reached}]
+    # The largest stage that the target calls for and the limit allows
+    set remaining [expr {$target - $reached}]
+    set room [expr {$limit - $reached}]
+    if {$remaining <= $::eco_tolerance} break
     if {$stages == 0 && [llength $pins] > 1} {
       set cell sg13g2_buf_4
       set step 0.12
-    } elseif {$stages > 0 && $remaining > 0.21 - $::eco_tolerance} {
+    } elseif {$stages > 0 && $remaining > 0.21 - $::eco_tolerance && $room > 0.21 - $::eco_tolerance} {
       set cell sg13g2_dlygate4sd1_1
       set step 0.21
     } else {
       set cell sg13g2_buf_2
       set step 0.1
     }
-    if {$step > $remaining + $::eco_tolerance} break
+    if {$step > $room + $::eco_tolerance} break
     insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
       -buffer_name clock_eco_buf -net_name clock_eco
     set driver [[sta::sta_to_db_pin $reference] getNet]
@@ -328,9 +333,9 @@ proc eco_delay_pass {floor high} {
       }
       lappend pending $output
       if {![eco_local $registers] || [eco_behind_gate $iterm]} continue
-      set delay [expr {min($floor - $branch_low, $high - $branch_high)}]
-      if {$delay <= $::eco_tolerance} continue
-      lassign [eco_delay [list [eco_pin $iterm]] $delay] reached stages
+      set target [expr {$floor - $branch_low}]
+      if {$target <= $::eco_tolerance} continue
+      lassign [eco_delay [list [eco_pin $iterm]] $target [expr {$high - $branch_high}]] reached stages
       if {$stages == 0} continue
       puts [format "CLOCK ECO delayed %s by %.3f ns (%d stages) for %d registers from %.3f to %.3f ns" \
         [[$iterm getInst] getName] $reached $stages [llength $registers] $branch_low $branch_high]
@@ -350,9 +355,9 @@ proc eco_delay_pass {floor high} {
       }
     }
     if {[llength $early] > 0 && ![eco_behind_gate [sta::sta_to_db_pin [lindex $early 0]]]} {
-      set delay [expr {min($floor - $earliest, $high - $latest)}]
-      if {$delay > $::eco_tolerance} {
-        lassign [eco_delay $early $delay] reached stages
+      set target [expr {$floor - $earliest}]
+      if {$target > $::eco_tolerance} {
+        lassign [eco_delay $early $target [expr {$high - $latest}]] reached stages
         if {$stages == 0} continue
         puts [format "CLOCK ECO delayed %d registers on %s by %.3f ns (%d stages)" \
           [llength $early] [$net getName] $reached $stages]
@@ -386,9 +391,11 @@ foreach pass {1 2 3} {
 # A register of clk that captures with less than BRX_CLOCK_ECO_SETUP ns of
 # setup slack at slow (rpt_ready to u_fmt.report_count in run S8) gets stages
 # of its own ahead of its clock pin, as far as the paths that it launches
-# keep the same slack and the window's end allows.
+# keep the same slack and the window's end of step 2 allows. The window's
+# end is kept from step 2 rather than read as the latest register, since a
+# register delayed here in an earlier round would otherwise move it later
+# in each round (0.07 ns past it in a trial on run S9's database).
 set goal $::env(BRX_CLOCK_ECO_SETUP)
-lassign [eco_statistics] low median high mean
 set clk_pins [dict create]
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   dict set clk_pins [get_full_name $pin] 1
@@ -408,9 +415,9 @@ foreach entry $short {
   set clock_pin [eco_pin $clock_iterm]
   if {![dict exists $clk_pins [get_full_name $clock_pin]] || [eco_behind_gate $clock_iterm]} continue
   set launch [get_property [eco_pin $output] slack_max]
-  set delay [expr {min($goal - $slack, $launch - $goal, $high - [eco_arrival $clock_pin])}]
-  if {$delay <= $eco_tolerance} continue
-  lassign [eco_delay [list $clock_pin] $delay] reached stages
+  set target [expr {min($goal - $slack, $launch - $goal, $high - [eco_arrival $clock_pin])}]
+  if {$target <= $eco_tolerance} continue
+  lassign [eco_delay [list $clock_pin] $target $target] reached stages
   if {$stages == 0} continue
   puts [format "CLOCK ECO setup: %s (slack %.3f ns, launch %.3f ns) clocked %.3f ns later (%d stages)" \
     [$inst getName] $slack $launch $reached $stages]
