@@ -39,6 +39,7 @@ S7     8f9f693   clock tree      -0.274    n/a        +0.042   n/a       n/a    
 S8     62daaae   sign-off        -0.060    -0.096     -0.077   0         0      894,857 cell um2, 57.6%
 K1-K6  trials    routed repair   see K1    n/a        n/a      0         0      on S8's database
 S9     2fabf83   sign-off        +0.044    0.00       +0.029   0         0      900,253 cell um2, 57.7%
+K7-K8  trials    routed repair   see K7    n/a        n/a      0         0      on S9's database
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -65,7 +66,8 @@ and compare each round's prediction with the next extraction. S9, the
 second full run of release 1.2, passed every timing class (hold column:
 the worst of hold and removal) and ended in SIGNOFF FAIL on two stale
 pending rows left from S8, with the setup goal open (+0.044 ns against
-+0.2 ns) and the final clock report's spread at 0.410 ns.
++0.2 ns) and the final clock report's spread at 0.410 ns. K7 and K8 ran further
+rounds of the routed clock balance on S9's routed database.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
@@ -75,4 +77,4 @@ Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 (with S3), :doc:`t4_capacitance`, :doc:`s5_s6_signoff`,
 :doc:`b1_power_baseline`, :doc:`c1_clock_tree_trials` (with C0),
 :doc:`s8_signoff` (with S7), :doc:`k1_routed_clock_balance`,
-:doc:`s9_signoff`.
+:doc:`s9_signoff`, :doc:`k7_k8_routed_balance_rounds`.
