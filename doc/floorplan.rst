@@ -304,7 +304,7 @@ query, not by name.
 The repair run also balances the clock on the extracted wires
 (``flow/scripts/clock_balance_routed.tcl``), and a round is also called for
 when the register arrival spread of ``clk`` at slow is over
-``BRX_CLOCK_ECO_WINDOW`` (0.24 ns) plus 0.02 ns or the setup slack is under
+``BRX_CLOCK_ECO_WINDOW`` (0.22 ns) plus 0.02 ns or the setup slack is under
 ``BRX_CLOCK_ECO_SETUP`` (0.25 ns). The tree is balanced above on estimated
 wires, and in run S8 the spread read 0.49 ns there and 1.17 ns after
 routing: the balance taps drive up to about 1,000 um of wire, which read up
@@ -332,6 +332,19 @@ timer on the extracted parasitics as it goes:
    the paths that it launches and the window's end of step 2 allow. Up to
    run S9 this took ``rpt_ready`` to ``u_fmt.report_count`` (3.3 ns of logic
    after the 4.3 ns budget) past the window, further in each round.
+
+After the timing repair, two steps catch what it left in run S10. Each
+cell of size 1 on a path to a clock gate's ``GATE`` pin with less setup
+slack than ``BRX_CLOCK_ECO_SETUP`` takes the next size: the balance clocks
+the launching registers later while a gate high in the tree keeps its early
+clock, and the enable of ``u_cg_det`` came out at +0.183 ns at slow in
+sign-off. A load pin still over its slew limit gets an ``sg13g2_buf_4``
+beside it: ``u_slot1``'s ``A_BIST_WEN``, 800 um from its driver, stayed
+0.016 ns over its limit through three rounds of ``repair_design``. A stage
+of the balance that the timer finds longer than its branch allows is taken
+out again, and the window is 0.22 ns, 0.13 ns inside the limit: in S10's
+third and fourth rounds routing moved the spread out by 0.08 ns against the
+prediction.
 
 Up to four rounds run, each on a fresh extraction, and a fifth extraction
 reports the result. The third and fourth rounds change only branches of up to

@@ -86,12 +86,13 @@ export BRX_CLOCK_TAP_REACH = 1500
 export BRX_CLOCK_TAP_SEGMENT = 400
 export BRX_CLOCK_LEAF_PASSES = 1
 # Clock balance on the routed, extracted database (clock_balance_routed.tcl):
-# the register arrival window (ns, slow) that it aims at, 0.11 ns inside the
-# spread limit of 0.35 ns for what routing moves after the last round; the
+# the register arrival window (ns, slow) that it aims at, 0.13 ns inside the
+# spread limit of 0.35 ns for what routing moves after the last round (up to
+# 0.08 ns in run S10's last rounds, plus stages that come out long); the
 # slew (ns, slow) above which a late branch's buffer is made stronger; and
 # the setup slack (ns, slow) below which a register is clocked later and to
 # which the routed repair works
-export BRX_CLOCK_ECO_WINDOW = 0.24
+export BRX_CLOCK_ECO_WINDOW = 0.22
 export BRX_CLOCK_ECO_SLEW = 0.2
 export BRX_CLOCK_ECO_SETUP = 0.25
 # Largest branch (registers) that the third round of the routed clock

@@ -174,6 +174,10 @@ proc eco_behind_gate {iterm} {
 # $target ns later, with no more than $limit ns in all. A stage may go past
 # the target as far as the limit allows, because the smallest stage is
 # 0.1 ns: a branch 0.08 ns early with room above it is delayed, not left.
+# A stage that the timer finds longer than the limit allows is taken out
+# again, since a stage's delay follows its load and can exceed its nominal
+# step (in run S10's third round such stages took branches up to 0.053 ns
+# past the window's end).
 # Returns the delay reached and the number of stages.
 proc eco_delay {pins target limit} {
   set reference [lindex $pins 0]
@@ -213,10 +217,39 @@ proc eco_delay {pins target limit} {
         set pins [list [get_pins [[$iterm getInst] getName]/A]]
       }
     }
-    incr stages
     set reached [expr {[eco_arrival $reference] - $start}]
+    if {$reached > $limit + $::eco_tolerance} {
+      eco_undo_stage [[sta::sta_to_db_pin $reference] getNet]
+      set reached [expr {[eco_arrival $reference] - $start}]
+      break
+    }
+    incr stages
   }
   list $reached $stages
+}
+
+# Takes out the stage that drives net: its loads move to the stage's input
+# net, which is rerouted
+proc eco_undo_stage {net} {
+  set stage ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set stage [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set input [$stage findITerm A]
+  set input_net [$input getNet]
+  foreach load $loads {
+    $load disconnect
+    $load connect $input_net
+  }
+  $input disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  lappend ::eco_reroute $input_net
 }
 
 # STEP 1: LATE BRANCHES
