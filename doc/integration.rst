@@ -26,6 +26,14 @@ there with the damaged views rejected:
 - the models against the flat netlist at chip level: within 0.005 ns at
   slow, typ and fast (limit 0.020 ns).
 
+Run S10 (commit 3e05958's routed repair on commit 08ff294's tree, final
+stage) built them again, and ``make views`` passed with the damaged views
+rejected: ``clk_io`` 4.568, 2.879 and 1.959 ns and ``ring_clk_io`` 1.620,
+1.025 and 0.691 ns at slow, typ and fast, with ``clk`` register spreads of
+0.350, 0.239 and 0.239 ns on the views' SPEF; the hand-off constraints
+within the 10 ps bound at every corner and mode, and the models within
+0.020 ns of the flat netlist at chip level at every corner.
+
 S6 is one
 ``make signoff`` from a clean checkout of that commit, and its ``make
 views`` wrote the views below. S6's databases equal S4's (commit 2de30bc)

@@ -9,39 +9,49 @@ memories, outline and pins as release 1.1. It gates about a hundred
 register banks with gates of their own, places the descriptor queue as an
 array of entries, and builds a clock tree of small buffers with a balance
 step after it and a second balance on the routed, extracted database. Main
-holds it, and it is not released. Its second full run, S9 at commit
-2fabf83, met the power targets and every timing class, and missed the
-clock spread limit and the setup goal:
+holds it, and it is not released. Its best full run, S10 (commit
+3e05958's routed repair on commit 08ff294's tree), met the power targets
+and every timing class, and missed the clock spread limit, the setup goal
+and one slew limit:
 
 ===================================  ===========  ===========  ===========  ===========
-Figure                               Target       S9           S8           S6 (1.1)
+Figure                               Target       S10          S9           S6 (1.1)
 ===================================  ===========  ===========  ===========  ===========
-Power, workload, typical             47 mW        35.78 mW     34.46 mW     64.69 mW
-Clock group                          17 mW        15.48 mW     14.16 mW     30.48 mW
+Power, workload, typical             47 mW        35.06 mW     35.78 mW     64.69 mW
+Clock group                          17 mW        14.75 mW     15.48 mW     30.48 mW
 Sequential group                     reported     10.54 mW     10.54 mW     24.39 mW
-Setup slack, slow                    +0.2 ns      +0.044 ns    -0.060 ns    +0.606 ns
-Removal, shift, fast                 0            +0.336 ns    -0.077 ns    +0.101 ns
-Register spread of ``clk``, slow     0.35 ns      0.410 ns     1.171 ns     0.586 ns
+Setup slack, slow                    +0.2 ns      +0.183 ns    +0.044 ns    +0.606 ns
+Removal, shift, fast                 0            +0.274 ns    +0.336 ns    +0.101 ns
+Register spread of ``clk``, slow     0.35 ns      0.356 ns     0.410 ns     0.586 ns
+Slew, slow (pins over the limit)     0            1            0            0
 ===================================  ===========  ===========  ===========  ===========
 
 Changes on main since release 1.1:
 
 - RTL: register-bank gates (commit bd83cce, listed in the plan, section
-  Register-bank gating).
+  Register-bank gating); the report counter as a pending flop and a gated
+  total (commit 1f3b789, for run S9's setup report).
 - Flow: the queue array, gates at the centroid of their registers, the
   lean tree, patches sized to their load, the slew pass and the balance step
   after the tree, the antenna loop that ends on ``check_antennas``, the
   clock tree report and the spread limit of the final clock report; the
   clock balance on the routed database and the setup margin of the routed
   repair (commits d87b87a to 2fabf83); a delay cell ahead of each reset
-  synchronizer (commit 9e79ab7).
+  synchronizer (commit 9e79ab7); buffers behind clock gates with slow
+  output edges and repeaters on long balance taps (commit 08ff294); four
+  rounds of the routed balance, stages past the window's start, setup
+  stages held to the window's end (commit 3e05958); upsized cells on clock
+  gate enables, a buffer at a load pin left over its slew limit, and
+  balance stages that overrun taken out again (commit 13e8d69).
 - Checks: ``make gate-banks``, the stale-chain testbench that catches
   control mutant 105, power and setup goals in the sign-off configuration.
 
 The misses are rows of ``signoff/pending``. The run records are
-``runs/s9_signoff.rst`` and ``runs/s8_signoff.rst``, the trials of the tree
-are in ``runs/c1_clock_tree_trials.rst`` and those of the routed balance in
-``runs/k1_routed_clock_balance.rst``.
+``runs/s10_s12_signoff.rst``, ``runs/s9_signoff.rst`` and
+``runs/s8_signoff.rst``, the trials of the tree are in
+``runs/c1_clock_tree_trials.rst`` and those of the routed balance in
+``runs/k1_routed_clock_balance.rst`` and
+``runs/k7_k8_routed_balance_rounds.rst``.
 
 Release 1.1
 -----------

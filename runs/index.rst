@@ -40,6 +40,8 @@ S8     62daaae   sign-off        -0.060    -0.096     -0.077   0         0      
 K1-K6  trials    routed repair   see K1    n/a        n/a      0         0      on S8's database
 S9     2fabf83   sign-off        +0.044    0.00       +0.029   0         0      900,253 cell um2, 57.7%
 K7-K8  trials    routed repair   see K7    n/a        n/a      0         0      on S9's database
+S10    (a)       sign-off        +0.183    0.00       +0.019   0         0      902,089 cell um2
+S11    3e05958   routed repair   n/a       n/a        n/a      n/a       n/a    stopped, as S10
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -67,7 +69,11 @@ second full run of release 1.2, passed every timing class (hold column:
 the worst of hold and removal) and ended in SIGNOFF FAIL on two stale
 pending rows left from S8, with the setup goal open (+0.044 ns against
 +0.2 ns) and the final clock report's spread at 0.410 ns. K7 and K8 ran further
-rounds of the routed clock balance on S9's routed database.
+rounds of the routed clock balance on S9's routed database. S10 ran
+08ff294 up to routing and 3e05958's routed repair (a): it failed
+electrical on one slew pin, with the setup goal open (+0.183 ns) and the
+final clock report's spread at 0.356 ns. S11, a clean clone of 3e05958,
+wrote S10's figures up to its first repair round and was stopped.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
@@ -77,4 +83,5 @@ Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 (with S3), :doc:`t4_capacitance`, :doc:`s5_s6_signoff`,
 :doc:`b1_power_baseline`, :doc:`c1_clock_tree_trials` (with C0),
 :doc:`s8_signoff` (with S7), :doc:`k1_routed_clock_balance`,
-:doc:`s9_signoff`, :doc:`k7_k8_routed_balance_rounds`.
+:doc:`s9_signoff`, :doc:`k7_k8_routed_balance_rounds`,
+:doc:`s10_s12_signoff` (with S11).
