@@ -9,21 +9,25 @@ memories, outline and pins as release 1.1. It gates about a hundred
 register banks with gates of their own, places the descriptor queue as an
 array of entries, and builds a clock tree of small buffers with a balance
 step after it and a second balance on the routed, extracted database. Main
-holds it, and it is not released. Its best full run, S10 (commit
-3e05958's routed repair on commit 08ff294's tree), met the power targets
-and every timing class, and missed the clock spread limit, the setup goal
-and one slew limit:
+holds it, and it is not released. Run S12, one ``make signoff`` from a
+clean clone of commit 13e8d69, met every target and passed every sign-off
+class; its verdict was SIGNOFF FAIL only on the stale pending row of the
+setup goal, which is gone from ``signoff/pending`` since its record. The release run
+(a ``make signoff`` from a clean checkout with the pending list empty,
+started early in a session, and ``signoff run --release`` on its build)
+has not been made.
 
 ===================================  ===========  ===========  ===========  ===========
-Figure                               Target       S10          S9           S6 (1.1)
+Figure                               Target       S12          S10          S6 (1.1)
 ===================================  ===========  ===========  ===========  ===========
-Power, workload, typical             47 mW        35.06 mW     35.78 mW     64.69 mW
-Clock group                          17 mW        14.75 mW     15.48 mW     30.48 mW
-Sequential group                     reported     10.54 mW     10.54 mW     24.39 mW
-Setup slack, slow                    +0.2 ns      +0.183 ns    +0.044 ns    +0.606 ns
-Removal, shift, fast                 0            +0.274 ns    +0.336 ns    +0.101 ns
-Register spread of ``clk``, slow     0.35 ns      0.356 ns     0.410 ns     0.586 ns
-Slew, slow (pins over the limit)     0            1            0            0
+Power, workload, typical             47 mW        35.09 mW     35.06 mW     64.69 mW
+Clock group                          17 mW        14.76 mW     14.75 mW     30.48 mW
+Sequential group                     reported     10.53 mW     10.54 mW     24.39 mW
+Setup slack, slow                    +0.2 ns      +0.278 ns    +0.183 ns    +0.606 ns
+Hold, fast                           0            +0.0035 ns   +0.019 ns    +0.059 ns
+Removal, shift, fast                 0            +0.283 ns    +0.274 ns    +0.101 ns
+Register spread of ``clk``, slow     0.35 ns      0.350 ns     0.356 ns     0.586 ns
+Slew, slow (pins over the limit)     0            0            1            0
 ===================================  ===========  ===========  ===========  ===========
 
 Changes on main since release 1.1:
@@ -46,8 +50,7 @@ Changes on main since release 1.1:
 - Checks: ``make gate-banks``, the stale-chain testbench that catches
   control mutant 105, power and setup goals in the sign-off configuration.
 
-The misses are rows of ``signoff/pending``. The run records are
-``runs/s10_s12_signoff.rst``, ``runs/s9_signoff.rst`` and
+The run records are ``runs/s10_s12_signoff.rst``, ``runs/s9_signoff.rst`` and
 ``runs/s8_signoff.rst``, the trials of the tree are in
 ``runs/c1_clock_tree_trials.rst`` and those of the routed balance in
 ``runs/k1_routed_clock_balance.rst`` and

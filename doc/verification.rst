@@ -472,7 +472,8 @@ simulation 2,406 s against 909 s in S6, and the mutants 1,807 s against
 950 s. In run S9 (commit 2fabf83, the same RTL and bench) the five runs
 took 79 s and gate-level simulation 2,220 s, with trial K5 running beside
 it on 4 threads. In run S10 (RTL of commit 1f3b789, with the gate of the
-report counter) the five runs took 76 s. Sign-off passes the bench with a
+report counter) the five runs took 76 s, and in run S12 (commit 13e8d69,
+the same RTL and bench) 92 s. Sign-off passes the bench with a
 note, and the 40 s stays open.
 
 Mutants
@@ -496,6 +497,7 @@ c13b556  stale-chain bench added         26 of 30    17 of 20    2
 62daaae  gated RTL (run S8)              28 of 30    17 of 20    2
 2fabf83  same RTL and bench (run S9)     28 of 30    17 of 20    2
 1f3b789  report counter split (run S10)  28 of 30    17 of 20    2
+13e8d69  same RTL and bench (run S12)    28 of 30    17 of 20    2
 =======  ==============================  ==========  ==========  ==========
 
 The figures for 91186ce come from the last run before this work. Those for
@@ -540,7 +542,7 @@ the noise case and runs that case at 65 cycles a sample, so its readings lie
 384 cycles above the minimum. The mutant then fails both checks.
 
 The survivors of both draws and what answers each. Draw 29 was a survivor
-up to d071063 and draw 96 up to fd38cfd. In runs S8, S9 and S10 the survivors
+up to d071063 and draw 96 up to fd38cfd. In runs S8, S9, S10 and S12 the survivors
 are 3 and 27 of the full draw and 90, 97 and 99 of the control draw.
 
 ======  ======================================  ==========================================

@@ -42,6 +42,7 @@ S9     2fabf83   sign-off        +0.044    0.00       +0.029   0         0      
 K7-K8  trials    routed repair   see K7    n/a        n/a      0         0      on S9's database
 S10    (a)       sign-off        +0.183    0.00       +0.019   0         0      902,089 cell um2
 S11    3e05958   routed repair   n/a       n/a        n/a      n/a       n/a    stopped, as S10
+S12    13e8d69   sign-off        +0.278    0.00       +0.0035  0         0      903,956 cell um2
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -73,7 +74,10 @@ rounds of the routed clock balance on S9's routed database. S10 ran
 08ff294 up to routing and 3e05958's routed repair (a): it failed
 electrical on one slew pin, with the setup goal open (+0.183 ns) and the
 final clock report's spread at 0.356 ns. S11, a clean clone of 3e05958,
-wrote S10's figures up to its first repair round and was stopped.
+wrote S10's figures up to its first repair round and was stopped. S12, a
+clean clone of 13e8d69, met every target (spread 0.350 ns in the final
+clock report, setup +0.278 ns) and ended in SIGNOFF FAIL only on the stale
+pending row of the setup goal.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,

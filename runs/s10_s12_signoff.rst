@@ -100,3 +100,104 @@ upsized 11 cells on the path above, and the repair stage's timer read
 (it cleared ``A_BIST_WEN`` on that database). A balance stage that the
 timer finds longer than its branch's room is taken out again, and the
 window is 0.22 ns.
+
+S12
+---
+
+Run S12 was one ``make signoff SIGNOFF_ARGS=--record`` (8 threads, empty
+``HOME``, cleared environment) from a clean clone of commit 13e8d69,
+started 1 h 55 min into a session. Up to detailed routing it wrote the same
+figures as S10 (the tree after the balance step: 0.584 ns estimated; the
+first extraction: 1.457 ns), since the commits between change only the
+routed repair stage and documents. Its ``signoff/pending`` still held the
+two rows of S10's misses, so it was not a release run.
+
+Routed repair rounds
+~~~~~~~~~~~~~~~~~~~~
+
+=====  =========  ==========  =========  ===========  ============
+Round  Predicted  Extracted   Setup (a)  Hold (a)     Cells (nets)
+=====  =========  ==========  =========  ===========  ============
+(b)    n/a        1.457 ns    +0.157 ns  -0.408 ns    n/a
+1      0.281 ns   0.677 ns    -0.935 ns  -0.260 ns    601 (988)
+2      0.265 ns   0.614 ns    -0.477 ns  -0.105 ns    389 (671)
+3      0.269 ns   0.379 ns    -0.578 ns  -0.051 ns    356 (568)
+4      0.239 ns   0.330 ns    -0.616 ns  +0.007 ns    138 (229)
+=====  =========  ==========  =========  ===========  ============
+
+(a) The repair stage's own worst figures, both corners loaded and
+``scan_en`` and ``test_mode`` free. (b) After detailed routing.
+
+- The first round buffered ``u_slot1``'s ``A_BIST_WEN`` for its slew, and
+  no later extraction showed a slew or capacitance miss.
+- No round found a clock gate enable under 0.25 ns of setup slack in the
+  repair stage's timer, so the upsizing step changed nothing.
+- Against the next extraction, round 2's prediction was 0.060 ns late on
+  average (0.038 ns rms); two ``u_ring.status_snap`` registers came out
+  0.48 ns late behind a new stage, and the memory test's
+  ``clock_sink_buf26186`` branch 0.23 ns early, as in S10.
+- The smaller window (0.22 ns) gave lower predictions than S10's in every
+  round, and the last extraction read 0.330 ns (S10: 0.350 ns).
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+Its verdict::
+
+    SIGNOFF FAIL maumee_brx (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals class failed on one item only, the pending row of the setup
+goal, which nothing failed under any more ("nothing fails under the
+pending row ...: remove the row"). Every goal item itself passed, and
+every other class passed.
+
+- Setup at slow: +0.278 ns (``func``), ``u_corr.ring_wptr[0]`` to the
+  ``GATE`` pin of ``u_cg_det``, against the goal of +0.2 ns (S10:
+  +0.183 ns on the same path).
+- Hold: +0.0035 ns at fast (``u_corr.u_latency.latency_min[1]`` to
+  ``u_ring.status_snap[121]``), inside the limit with little room. Removal
+  +0.283 ns (shift, fast).
+- Electrical: no pin over its limit; the worst slew is 0.538 ns of 0.595
+  at ``u_slot2``'s ``A_BIST_ADDR[1]`` (slow).
+- Port skew of ``clk`` 0.161 ns (``func``, slow), 0.312 ns at most over
+  both clocks and modes; clock-pin slew 74 ps at typical; IR 0.136% and
+  0.124%.
+- Power 35.09 mW: clock group 14.76 mW, sequential 10.53 mW,
+  combinational 3.08 mW, macros 6.71 mW; internal 26.27 mW, switching
+  8.81 mW, leakage 0.015 mW.
+- 32,128 logic cells, 49,919 placed cells, 903,956 um2 of cells.
+- DRC (862 rules), LVS, routing and antenna clean. Bench 92 s, mutants 28
+  of 30 and 17 of 20 (the same survivors as S9 and S10), coverage 99.8%
+  and 99.4%, gate-level simulation passed.
+
+Own checks (``make signoff`` runs them after sign-off): the floorplan and
+TopMetal2 checks, the scan shift simulation, the reset simulation and the
+survivor proofs passed, each with its damaged input rejected, and the
+final clock report read a register arrival spread of ``clk`` at slow of
+0.350 ns, within the limit of 0.350 ns (4.495 to 4.845 ns; 0.244 ns at
+typical, 0.261 ns at fast).
+
+What S12 means for release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S12 is the first run of release 1.2 that meets every target: the power
+goals, the spread limit in the final clock report (with no room: 0.350 ns
+of 0.350 ns), the setup goal and every sign-off class. It is not a
+release: its commit still listed the two misses of S10 in
+``signoff/pending``, it was started late in a session, and no
+``signoff run --release`` ran on its build. The commit of this record
+empties ``signoff/pending``. The flow files are those of 13e8d69, and the
+flow has written equal databases from equal inputs at 8 threads in every
+pair of runs here (S10 and S11, S10 and S12 up to routing), so one ``make
+signoff`` from a clean checkout of that commit is expected to repeat S12's
+layout; it and ``signoff run signoff/maumee_brx.toml --release`` on its
+build are the release run of 1.2.
+
+A trial at the tree stage, on S9's placement, placed the tap repeaters
+along an L-shaped path and moved points off the macros. The longest
+segment next to a repeater stayed 606 um (S10's tree: 590 um), because a
+point moved off a macro lands far from the middle of its segment. It was
+not committed.
+
+Layout pictures of the final databases: ``runs/s10_routed.png`` (S10) and
+``runs/s12_routed.png`` (S12).

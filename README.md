@@ -19,26 +19,27 @@ the same build ended in `SIGNOFF PASS` too
 buildable from its commit, as does release 1.0 (commit fd38cfd, run S1).
 
 Release 1.2, a power recovery by register-bank clock gating and a leaner
-clock tree, is under way on main and is **not signed off**. Its best full
-run, S10 (commit 3e05958's routed repair on commit 08ff294's tree; the
-clone was fast-forwarded before the repair stage), met both power targets
-(35.1 mW in total against 47, 14.7 mW in the clock group against 17) and
-passed setup, hold and removal at every corner and mode. It missed the
-register arrival spread of `clk` at slow (0.356 ns against 0.35 ns), the
-setup goal (+0.183 ns against +0.2 ns) and one slew limit
-([runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst)). The spread and the
-setup goal are rows of `signoff/pending` with their cause; the slew miss
-has a fix in the routed repair (commit 13e8d69), whose full run S12 is
-recorded in the same file. Earlier full runs: S9 at commit 2fabf83 (spread
-0.410 ns, setup +0.044 ns, [runs/s9_signoff.rst](runs/s9_signoff.rst)) and
-S8 at commit 62daaae (spread 1.171 ns,
-[runs/s8_signoff.rst](runs/s8_signoff.rst)). Main's RTL is release 1.2's:
-the register-bank gates entered at commit bd83cce for the plan change of
-release 1.2, and the report counter was split at commit 1f3b789 for S9's
-setup report, as the RTL freeze rule allows. The figures of this README
-come from runs S6 (release 1.1), S9 and S10, as each table says; commits
-after 13e8d69 change only documents, run records and the list of open
-items (`signoff/pending`).
+clock tree, is under way on main and is **not signed off**. Run S12, one
+`make signoff` from a clean clone of commit 13e8d69, met every target of
+release 1.2 ([runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst)): power
+35.1 mW in total against 47 and 14.8 mW in the clock group against 17, the
+register arrival spread of `clk` at slow at 0.350 ns against 0.35 ns in
+the final clock report (no room left), setup at slow +0.278 ns against the
+goal of +0.2 ns, and every sign-off class. Its verdict was still SIGNOFF
+FAIL, on one item: the pending row of the setup goal, which nothing failed
+under any more. `signoff/pending` is now empty. The release run, one `make
+signoff` from a clean checkout started early in a session and then
+`signoff run signoff/maumee_brx.toml --release` on its build, has not been
+made. Earlier full runs: S10 (spread 0.356 ns, setup +0.183 ns, one slew
+pin; same file), S9 at commit 2fabf83 (spread 0.410 ns, setup +0.044 ns,
+[runs/s9_signoff.rst](runs/s9_signoff.rst)) and S8 at commit 62daaae
+(spread 1.171 ns, [runs/s8_signoff.rst](runs/s8_signoff.rst)). Main's RTL
+is release 1.2's: the register-bank gates entered at commit bd83cce for the
+plan change of release 1.2, and the report counter was split at commit
+1f3b789 for S9's setup report, as the RTL freeze rule allows. The figures
+of this README come from runs S6 (release 1.1), S10 and S12, as each table
+says; commits after 13e8d69 change only documents, run records and the
+list of open items (`signoff/pending`).
 
 ## Targets and results
 
@@ -74,27 +75,27 @@ unless the run column says otherwise.
 
 ### Release 1.2 so far
 
-Figures of runs S10 (see above for its commits) and S9 (one `make signoff`
-from a clean clone of commit 2fabf83), against the targets of release 1.2
-and the figures of S6 ([runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst),
-[runs/s9_signoff.rst](runs/s9_signoff.rst)).
+Figures of runs S12 (one `make signoff` from a clean clone of commit
+13e8d69) and S10 (commit 3e05958's routed repair on commit 08ff294's tree),
+against the targets of release 1.2 and the figures of S6
+([runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst)).
 
-| Target | Limit | S10 | S9 | S6 |
+| Target | Limit | S12 | S10 | S6 |
 | --- | --- | --- | --- | --- |
-| Power, workload, typical | at most 47 mW | 35.06 mW | 35.78 mW | 64.69 mW |
-| Clock group | at most 17 mW | 14.75 mW | 15.48 mW | 30.48 mW |
-| Sequential group | reported | 10.54 mW | 10.54 mW | 24.39 mW |
-| Setup slack, slow, `func` | at least +0.2 ns | **+0.183 ns** | **+0.044 ns** | +0.606 ns |
-| Hold and removal, all corners and modes | >= 0 | +0.019 ns (hold, fast) | +0.029 ns (hold, fast) | +0.059 ns |
-| Register spread of `clk`, slow, final layout | 0.35 ns | **0.356 ns** | **0.410 ns** | 0.586 ns |
-| Port skew of `clk`, slow, `func` | 0.5 ns | 0.174 ns | 0.273 ns | 0.209 ns |
-| Clock-pin slew, typical | 150 ps | 74 ps | 79 ps | 88 ps |
-| Slew, capacitance, fanout | Liberty limits | **1 pin over** (`A_BIST_WEN` of `u_slot1`, 0.611 ns of 0.595) | pass | pass |
-| DRC, LVS, antenna, routing, IR | clean | clean (IR 0.137/0.126%) | clean (IR 0.135/0.172%) | clean |
-| Logic cells (buffers and ties aside) | - | 32,128 | 32,250 | 39,888 |
-| Placed cells | - | 49,719 | 49,518 | 57,105 |
-| Clock gates | - | 104 | 103 | 3 |
-| Bench, five runs (processor time) | 40 s | **76 s** | **79 s** | 36.6 s |
+| Power, workload, typical | at most 47 mW | 35.09 mW | 35.06 mW | 64.69 mW |
+| Clock group | at most 17 mW | 14.76 mW | 14.75 mW | 30.48 mW |
+| Sequential group | reported | 10.53 mW | 10.54 mW | 24.39 mW |
+| Setup slack, slow, `func` | at least +0.2 ns | +0.278 ns | **+0.183 ns** | +0.606 ns |
+| Hold and removal, all corners and modes | >= 0 | +0.0035 ns (hold, fast) | +0.019 ns (hold, fast) | +0.059 ns |
+| Register spread of `clk`, slow, final layout | 0.35 ns | 0.350 ns | **0.356 ns** | 0.586 ns |
+| Port skew of `clk`, slow, `func` | 0.5 ns | 0.161 ns | 0.174 ns | 0.209 ns |
+| Clock-pin slew, typical | 150 ps | 74 ps | 74 ps | 88 ps |
+| Slew, capacitance, fanout | Liberty limits | pass | **1 pin over** (`A_BIST_WEN` of `u_slot1`, 0.611 ns of 0.595) | pass |
+| DRC, LVS, antenna, routing, IR | clean | clean (IR 0.136/0.124%) | clean (IR 0.137/0.126%) | clean |
+| Logic cells (buffers and ties aside) | - | 32,128 | 32,128 | 39,888 |
+| Placed cells | - | 49,919 | 49,719 | 57,105 |
+| Clock gates | - | 104 | 104 | 3 |
+| Bench, five runs (processor time) | 40 s | **92 s** | **76 s** | 36.6 s |
 | Mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 26 of 30, 16 of 20 |
 
 ## Status
@@ -112,8 +113,8 @@ a report, a review finding or a failing test, named in its commit. The only
 such change so far is the register-bank gating of release 1.2 (commit
 bd83cce, for the plan change and design-review findings DR11 to DR14).
 
-Release 1.2, done on main and shown in runs S8, S9 and S10 (the same in
-all unless stated):
+Release 1.2, done on main and shown in runs S8, S9, S10 and S12 (the same
+in all unless stated):
 
 - Power baseline of release 1.1 (run B1,
   [runs/b1_power_baseline.rst](runs/b1_power_baseline.rst)): 30.48 of
@@ -140,12 +141,13 @@ all unless stated):
   gate's stages, subtree delay and lateness, and the clock cells' power),
   and the spread limit of 0.35 ns in the final clock report, which
   `clock-report-final-bad` shows rejecting a damaged layout.
-- Power goals in the sign-off configuration, met in S8, S9 and S10.
+- Power goals in the sign-off configuration, met in S8, S9, S10 and S12.
 - Clock balance on the routed, extracted database
   (`flow/scripts/clock_balance_routed.tcl`, in the routed repair stage, up
   to four rounds since commit 3e05958; [doc/floorplan.rst](doc/floorplan.rst),
   section Repair on the routed design): it took the spread from 1.2 ns to
-  0.41 ns in S9 and from 1.46 ns to 0.356 ns in S10. The trials are in
+  0.41 ns in S9, from 1.46 ns to 0.356 ns in S10 and to 0.350 ns in S12.
+  The trials are in
   [runs/k1_routed_clock_balance.rst](runs/k1_routed_clock_balance.rst)
   (on S8's database) and
   [runs/k7_k8_routed_balance_rounds.rst](runs/k7_k8_routed_balance_rounds.rst)
@@ -159,7 +161,8 @@ all unless stated):
 - In the routed repair since commit 13e8d69: cells on clock gate enables
   short of setup are upsized, a load pin still over its slew limit gets a
   buffer beside it, and a balance stage that overruns its branch's room is
-  taken out again.
+  taken out again; the window is 0.22 ns. In S12 this cleared S10's slew
+  pin and took setup at slow to +0.278 ns.
 - A delay cell ahead of each reset synchronizer's reset pins: shift-mode
   removal at fast went from -0.077 ns (S8) to +0.336 ns (S9).
 - Design review DR11 to DR14 in [doc/design_review.rst](doc/design_review.rst).
@@ -168,33 +171,33 @@ all unless stated):
   no violation (S8 routed once there, with 13 diodes); the loop of the
   routed repair stage does the same since commit d87b87a.
 
-Release 1.2, open (each sign-off miss is a row of `signoff/pending`):
+Release 1.2, open:
 
-- The register arrival spread of `clk` at slow is 0.356 ns on S10's final
-  layout against 0.35 ns (S9 0.410 ns, S8 1.171 ns; S10 0.239 ns at typ,
-  0.255 ns at fast). The routed balance's rounds predicted 0.27 to 0.31 ns
-  in S10, and each reroute moved single branches by up to 0.5 ns against
-  the prediction: behind new stages, and behind tap repeaters that
-  legalization had pushed to a macro's edge, where one repeater drove
-  460 um. Five approaches have now missed the limit: the balance after the
-  tree on estimated wires (S8), the routed balance in trial versions (K1 to
-  K6, best 0.418 ns), in full (S9, 0.410 ns), with short taps, gate buffers
-  and four rounds (S10, 0.356 ns), and with a tighter window (S12, in
-  [runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst)).
-- Setup at slow is +0.183 ns in S10 against the goal of +0.2 ns, on
-  `u_corr.ring_wptr[1]` to the `GATE` pin of `u_cg_det`: the routed balance
-  clocks the launching registers later (their mean moved by 0.75 ns over
-  four rounds) while the gate keeps its early clock. Commit 13e8d69 upsizes
-  the cells on such paths; S12 is its full run.
-- S10 failed electrical on one pin (`u_slot1`'s `A_BIST_WEN`, 0.611 ns of
-  slew against 0.595 ns at slow). Commit 13e8d69 buffers such a pin; S12
-  buffered it in its first round.
+- The release run. S12 met every target, but its commit still listed S10's
+  misses in `signoff/pending`, so its verdict was SIGNOFF FAIL on that
+  stale row, and it was started late in a session. Next: one `make signoff
+  SIGNOFF_ARGS=--record` from a clean checkout of main (whose flow files
+  are 13e8d69's and whose `signoff/pending` is empty), started early in a
+  session on 8 threads, then `signoff run signoff/maumee_brx.toml
+  --release` on its build, the run record, `runs/signoff.csv` and the
+  integration tables.
+- The clock spread has no room: 0.350 ns of 0.350 ns in S12. Each reroute
+  of the routed balance still moves single branches by up to 0.5 ns against
+  its prediction (behind new stages, and behind tap repeaters that
+  legalization pushed to a macro's edge), and the fourth round's changes
+  came out 0.09 ns wider than predicted. Before S12 five approaches had
+  missed the limit: the balance after the tree on estimated wires (S8,
+  1.171 ns), the routed balance in trial versions (K1 to K6, best
+  0.418 ns), in full (S9, 0.410 ns) and with short taps, gate buffers and
+  four rounds (S10, 0.356 ns).
+- Hold at fast is +0.0035 ns in S12 (`latency_min[1]` to
+  `status_snap[121]`), inside the limit with little room.
 - `make views` passed in S9 and S10 (S10: the chip-level model check within
   0.020 ns at slow, typ and fast), but
   [doc/integration.rst](doc/integration.rst) keeps release 1.1's tables
   until release 1.2 is signed off; it lists S9's main figures.
-- The bench takes 76 s of processor time in S10 (79 s in S9, 90.4 s in S8)
-  against 40 s, because every gate is a derived clock in simulation.
+- The bench takes 92 s of processor time in S12 and 76 s in S10 (79 s in
+  S9, 90.4 s in S8) against 40 s, because every gate is a derived clock in simulation.
   Sign-off passes the bench with a note, and gate-level simulation took
   2,220 s in S9 (909 s in S6).
 - The release run and `runs/signoff.csv` for release 1.2 wait for a
