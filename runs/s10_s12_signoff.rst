@@ -170,12 +170,17 @@ every other class passed.
   of 30 and 17 of 20 (the same survivors as S9 and S10), coverage 99.8%
   and 99.4%, gate-level simulation passed.
 
-Own checks (``make signoff`` runs them after sign-off): the floorplan and
-TopMetal2 checks, the scan shift simulation, the reset simulation and the
-survivor proofs passed, each with its damaged input rejected, and the
+Own checks (``make signoff`` runs them after sign-off): every one passed,
+each with its damaged input rejected: the floorplan and TopMetal2 checks,
+the scan shift simulation through all eight chains, the reset simulation,
+the survivor proofs, the final clock report, ``make views`` (the views'
+check, the hand-off constraints against the flow's at every corner and
+mode, and the models within 0.020 ns of the flat netlist at chip level at
+slow, typ and fast), the stale-chain bench and ``make gate-banks``. The
 final clock report read a register arrival spread of ``clk`` at slow of
 0.350 ns, within the limit of 0.350 ns (4.495 to 4.845 ns; 0.244 ns at
-typical, 0.261 ns at fast).
+typical, 0.261 ns at fast). ``make signoff`` ended with exit 2, from the
+sign-off verdict above.
 
 What S12 means for release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
