@@ -66,7 +66,8 @@ final: route
 # check and the hand-off views even when an earlier one fails, and fails if
 # any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS = check-floorplan check-top-metal check-top-metal-bad scan-sim scan-sim-bad reset-sim reset-sim-bad \
-  mutant-proof mutant-proof-bad clock-report-final clock-report-final-bad clock-tree-report-final views views-bad
+  mutant-proof mutant-proof-bad clock-report-final clock-report-final-bad clock-tree-report-final clock-tree-report-bad \
+  views views-bad
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -183,7 +184,7 @@ TREE_SPEF ?=
 TREE_REPORT ?= $(REPORTS)/clock_tree_cts.txt
 TREE_POWER ?=
 
-.PHONY: clock-tree-report clock-tree-report-final clock-report-final-bad
+.PHONY: clock-tree-report clock-tree-report-final clock-tree-report-bad clock-report-final-bad
 clock-tree-report:
 	rm -f $(TREE_REPORT)
 	for corner in slow typ fast; do \
@@ -199,6 +200,22 @@ clock-tree-report:
 clock-tree-report-final:
 	$(MAKE) --no-print-directory clock-tree-report TREE_ODB=$(FINAL_ODB) TREE_SPEF=$(RESULTS)/6_final.spef \
 	  TREE_REPORT=$(REPORTS)/clock_tree_final.txt TREE_POWER=$(wildcard build/signoff-full/power/instances.tsv)
+
+# The tree report on the final layout with one clock gate behind a cell that
+# its walk does not pass. It passes only if the report fails on the register
+# clock pins that the walk missed.
+clock-tree-report-bad:
+	REPORT_DAMAGE=1 REPORT_CORNER=slow REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(RESULTS)/6_final.spef \
+	  REPORT_SDC=flow/constraints/maumee_brx.sdc LAYER_RC=flow/scripts/layer_rc.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/report_clock_tree.tcl > $(REPORTS)/clock_tree_bad.log 2>&1; \
+	status=$$?; \
+	grep '^TREE damaged\|walk reached\|FAIL' $(REPORTS)/clock_tree_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^TREE slow FAIL: the walk missed register clock pins' $(REPORTS)/clock_tree_bad.log; then \
+	  echo "clock-tree-report-bad: the damaged clock path was rejected"; \
+	else \
+	  echo "clock-tree-report-bad: the damage was not rejected (exit $$status)"; exit 1; \
+	fi
 
 # REPAIR ON THE ROUTED DATABASE
 # Extracts the routed design and, only where setup, hold, slew, capacitance

@@ -280,7 +280,13 @@ at each corner) and ``clock_tree_cts.txt`` (buffers by size, dummy loads,
 patches, stages, insertion delay and, for every gate, its stages, subtree
 delay and lateness, from ``flow/scripts/report_clock_tree.tcl``).
 ``make signoff`` writes both again on the final layout and fails if the
-register arrival spread of ``clk`` at slow is over 0.35 ns.
+register arrival spread of ``clk`` at slow is over 0.35 ns. The tree report
+walks from the clock ports through buffers, inverters, delay cells and gates,
+and fails if the walk reaches fewer register clock pins than the timer
+clocks. Up to commit 50d33f2 the walk stopped at the routed balance's delay
+cells, so the final reports of S9 to S12 left out the gates and registers
+behind them (41 gates and 2,208 registers in S12); their spread and power
+figures come from other reports and stand.
 
 Timing is then repaired once with the tree built. Hold repair works to a
 margin of 0.05 ns, and ``repair_design`` runs again after it so that no

@@ -20,6 +20,29 @@ foreach lib [glob $sram_lib/*_$sram_suffix($corner).lib] {
 }
 read_db $::env(REPORT_ODB)
 
+# DAMAGED INPUT
+# For the check's own test only: the first clock gate found is clocked
+# through an AND gate, a cell that the walk below does not pass, so that the
+# walk must miss its registers while the timer still clocks them.
+if {[info exists ::env(REPORT_DAMAGE)] && $::env(REPORT_DAMAGE) eq "1"} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} break
+  }
+  set clock_pin [$inst findITerm CLK]
+  set clock_net [$clock_pin getNet]
+  set and_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] damage_and]
+  $and_gate setLocation {*}[$inst getLocation]
+  $and_gate setPlacementStatus PLACED
+  set damaged_net [odb::dbNet_create $block damage_net]
+  $clock_pin disconnect
+  $clock_pin connect $damaged_net
+  [$and_gate findITerm X] connect $damaged_net
+  [$and_gate findITerm A] connect $clock_net
+  [$and_gate findITerm B] connect $clock_net
+  puts "TREE damaged: [$inst getName] clocked through damage_and"
+}
+
 # PARASITICS
 if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
   read_spef $::env(REPORT_SPEF)
@@ -39,8 +62,9 @@ if {![info exists ::env(REPORT_SPEF)] || $::env(REPORT_SPEF) eq ""} {
 set block [ord::get_db_block]
 
 # CLOCK NETWORK
-# Walks from each clock port through buffers, inverters and clock gates.
-# Each cell records its stage count from the port and the nearest gate above.
+# Walks from each clock port through buffers, inverters, delay cells and
+# clock gates. Each cell records its stage count from the port and the
+# nearest gate above.
 proc arrival {inst pin} {
   set value [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
   if {$value eq "" || $value > 1e10} {
@@ -64,7 +88,7 @@ foreach clock {clk ring_clk} {
         if {[[$iterm getMTerm] getName] ne "CLK"} continue
         set output GCLK
         set below [$inst getName]
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
         set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
         set below $gate
       } elseif {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
@@ -84,7 +108,10 @@ foreach clock {clk ring_clk} {
 
 # CELLS BY KIND
 # Cells inserted after the tree carry the names that post_cts.tcl gives them.
-set patch_prefixes {sram_clock_buf sram_clock_tap clock_sink_buf port_clock_buf port_clock_tap clock_delay_buf clock_balance_tap}
+set patch_prefixes {
+  sram_clock_buf sram_clock_tap clock_sink_buf port_clock_buf port_clock_tap clock_delay_buf clock_balance_tap
+  clock_tap_repeater clock_gate_buf clock_eco_buf slew_buf
+}
 foreach clock {clk ring_clk} {
   set by_master [dict create]
   set gates 0
@@ -124,6 +151,33 @@ foreach clock {clk ring_clk} {
     lappend text "$key [dict get $patches $key]"
   }
   puts "TREE $corner $clock patches [join $text {, }]"
+}
+
+# COMPLETENESS
+# Every register clock pin that the timer assigns to a clock must be reached
+# by the walk, or the counts below would leave a subtree out.
+set missed 0
+foreach clock {clk ring_clk} {
+  set walked 0
+  dict for {name entry} $sinks {
+    if {[lindex $entry 0] eq $clock && ![[[$block findInst $name] getMaster] isBlock]} {
+      incr walked
+    }
+  }
+  set timed 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      incr timed
+    }
+  }
+  if {$walked != $timed} {
+    puts "TREE $corner $clock walk reached $walked of $timed register clock pins"
+    set missed 1
+  }
+}
+if {$missed} {
+  puts "TREE $corner FAIL: the walk missed register clock pins"
+  exit 1
 }
 
 # LEVELS AND INSERTION DELAY

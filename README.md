@@ -139,7 +139,9 @@ in all unless stated):
   trials are in [runs/c1_clock_tree_trials.rst](runs/c1_clock_tree_trials.rst)).
 - `make clock-tree-report` (buffers by size, stages, insertion delay, every
   gate's stages, subtree delay and lateness, and the clock cells' power),
-  and the spread limit of 0.35 ns in the final clock report, which
+  which fails if its walk of the tree misses a register clock pin that the
+  timer clocks (`clock-tree-report-bad` shows it rejecting a gate clocked
+  through a cell that the walk does not pass), and the spread limit of 0.35 ns in the final clock report, which
   `clock-report-final-bad` shows rejecting a damaged layout.
 - Power goals in the sign-off configuration, met in S8, S9, S10 and S12.
 - Clock balance on the routed, extracted database
