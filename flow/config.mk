@@ -58,6 +58,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export BRX_QUEUE_REGION = 910 100 2130 505
 export BRX_QUEUE_COLUMNS = 16
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/macro_pins.tcl
+# Pins stay where release 1.1 placed them.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/release_pins.tcl
+export BRX_PINS = $(FLOW_DIR)/pins.tcl
 
 # CLOCK TREE
 # Leaves are clustered by 8 because the kit limits every output, on clock
