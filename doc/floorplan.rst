@@ -104,6 +104,17 @@ The generator gives each group of ports a region, and the pin placer spreads
 the pins inside it. Signal pins are on Metal2 (south edge) and Metal3 (west
 and east edges).
 
+The pin placer follows the placement, so a new placement moves the pins
+inside their regions. Release 1.2's first layouts (runs S8 to S12) had 85 of
+the 97 ports away from their release 1.1 places, and the report port 560 um
+further south. Since release 1.2 the pins are therefore fixed at release
+1.1's places: ``flow/pins.tcl`` holds the pin placer's choice in the flow of
+commit 79ecd9e (``make release-pins`` writes it again from that commit), and
+``flow/scripts/release_pins.tcl`` places every port from it before global
+placement. ``make check-pins`` compares each port of the final layout with
+it, CI does the same on the placed design, and ``check-pins-bad`` shows the
+check rejecting a pin moved by one track.
+
 ==========================================================  =====  ==================================
 Ports                                                       Edge   Region (core coordinates, um)
 ==========================================================  =====  ==================================
