@@ -10,12 +10,14 @@ register banks with gates of their own, places the descriptor queue as an
 array of entries, and builds a clock tree of small buffers with a balance
 step after it and a second balance on the routed, extracted database. Main
 holds it, and it is not released. Run S12, one ``make signoff`` from a
-clean clone of commit 13e8d69, met every target and passed every sign-off
-class; its verdict was SIGNOFF FAIL only on the stale pending row of the
-setup goal, which is gone from ``signoff/pending`` since its record. The release run
-(a ``make signoff`` from a clean checkout with the pending list empty,
-started early in a session, and ``signoff run --release`` on its build)
-has not been made.
+clean clone of commit 13e8d69, met every numeric target and passed every
+sign-off class, but its pin placer had moved 85 of the 97 ports away from
+their release 1.1 places (S8 and S9: 71, S10: 85). Since commit 354fdfe
+every port is placed from release 1.1's pin placement and ``make
+check-pins`` compares the layout with it. The first full run with those
+pins, S14, did not converge in the routed clock balance and was stopped
+(spread 1.129 ns after two rounds, see ``runs/s13_s14_release_pins.rst``).
+The release run has not been made.
 
 ===================================  ===========  ===========  ===========  ===========
 Figure                               Target       S12          S10          S6 (1.1)
@@ -28,7 +30,11 @@ Hold, fast                           0            +0.0035 ns   +0.019 ns    +0.0
 Removal, shift, fast                 0            +0.283 ns    +0.274 ns    +0.101 ns
 Register spread of ``clk``, slow     0.35 ns      0.350 ns     0.356 ns     0.586 ns
 Slew, slow (pins over the limit)     0            0            1            0
+Ports at release 1.1's places        97           12           12           97
 ===================================  ===========  ===========  ===========  ===========
+
+The last row was measured with ``make check-pins`` at commit 354fdfe on the
+final databases of those runs.
 
 Changes on main since release 1.1:
 
@@ -47,10 +53,15 @@ Changes on main since release 1.1:
   stages held to the window's end (commit 3e05958); upsized cells on clock
   gate enables, a buffer at a load pin left over its slew limit, and
   balance stages that overrun taken out again (commit 13e8d69).
+- Pins: every port placed from release 1.1's pin placement
+  (``flow/pins.tcl``, commit 354fdfe).
 - Checks: ``make gate-banks``, the stale-chain testbench that catches
-  control mutant 105, power and setup goals in the sign-off configuration.
+  control mutant 105, power and setup goals in the sign-off configuration,
+  ``make check-pins`` and the tree report's check that its walk reaches
+  every register (commit ead41ac).
 
-The run records are ``runs/s10_s12_signoff.rst``, ``runs/s9_signoff.rst`` and
+The run records are ``runs/s13_s14_release_pins.rst``,
+``runs/s10_s12_signoff.rst``, ``runs/s9_signoff.rst`` and
 ``runs/s8_signoff.rst``, the trials of the tree are in
 ``runs/c1_clock_tree_trials.rst`` and those of the routed balance in
 ``runs/k1_routed_clock_balance.rst`` and
