@@ -34,6 +34,12 @@ rejected: ``clk_io`` 4.568, 2.879 and 1.959 ns and ``ring_clk_io`` 1.620,
 within the 10 ps bound at every corner and mode, and the models within
 0.020 ns of the flat netlist at chip level at every corner.
 
+The views of S9 and S10 must not be used: their pin placer had moved 71
+and 85 of the 97 ports away from release 1.1's places. Since commit 354fdfe
+the flow places every port at its release 1.1 place, and ``make check-pins``
+compares the final layout with them, so the pin tables below hold for
+release 1.2 too.
+
 S6 is one
 ``make signoff`` from a clean checkout of that commit, and its ``make
 views`` wrote the views below. S6's databases equal S4's (commit 2de30bc)
