@@ -530,6 +530,12 @@ proc balance_clock {kind window} {
   }
   detailed_placement
   estimate_parasitics -placement
+
+  # Legalization moves a repeater planned over an SRAM to the macro's edge,
+  # so taps and repeaters are sized again for the wire that they drive.
+  strengthen_clock_buffers "balance $kind"
+  detailed_placement
+  estimate_parasitics -placement
   lassign [clk_register_mean] new_mean new_spread
   puts [format "Clock balance (%s): %d late moved, %d early delayed; register mean %.3f to %.3f ns, spread %.3f to %.3f ns" \
     $kind $moved $delayed $mean $new_mean $spread $new_spread]
@@ -572,22 +578,26 @@ detailed_placement
 estimate_parasitics -placement
 puts "Clock slew: $gate_buffers clock gates with slow output edges buffered"
 
-foreach round {1 2 3} {
-  set upsized 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_buf_(2|4|8)$} $master -> size]} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [clock_port_of $output] eq ""} continue
-    if {[worst_load_slew $output] > 0.1} {
-      replace_cell [$inst getName] sg13g2_buf_[expr {$size * 2}]
-      incr upsized
+proc strengthen_clock_buffers {step} {
+  foreach round {1 2 3} {
+    set upsized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_buf_(2|4|8)$} $master -> size]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [clock_port_of $output] eq ""} continue
+      if {[worst_load_slew $output] > 0.1} {
+        replace_cell [$inst getName] sg13g2_buf_[expr {$size * 2}]
+        incr upsized
+      }
     }
+    estimate_parasitics -placement
+    puts "Clock slew ($step): round $round, $upsized buffers made one size stronger"
+    if {$upsized == 0} break
   }
-  estimate_parasitics -placement
-  puts "Clock slew: round $round, $upsized buffers made one size stronger"
-  if {$upsized == 0} break
 }
+
+strengthen_clock_buffers tree
 
 balance_clock gates $window
 balance_clock gates $window
@@ -756,6 +766,18 @@ foreach entry $moved {
     -buffer_name port_clock_tap -net_name port_clock_trunk
 }
 
+detailed_placement
+estimate_parasitics -placement
+
+# TAP SLEW
+# The balance taps, their repeaters and the port register taps are sized
+# for the wire that they were planned with. Legalization moves a repeater
+# planned over an SRAM to the macro's edge, and in run S14 taps of
+# sg13g2_buf_2 and sg13g2_buf_4 drove up to 580 um with up to 0.34 ns of
+# slew here and up to 1.1 ns once routed, and their registers came out
+# 0.9 ns later than the routed balance had predicted. The slew pass
+# therefore runs after each balance pass and once more here.
+strengthen_clock_buffers taps
 detailed_placement
 estimate_parasitics -placement
 
