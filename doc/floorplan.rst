@@ -276,6 +276,16 @@ it place the gates and finish the balance:
   behind the longest by up to 0.4 ns against the routed balance's
   prediction. An early leaf gets buffer stages ahead of its registers
   instead.
+- After each balance pass, and once more after the port register taps
+  below, the slew pass runs again, because legalization moves a repeater
+  planned over an SRAM to the macro's edge and leaves its tap to drive the
+  whole crossing. In run S14 such taps of ``sg13g2_buf_2`` to
+  ``sg13g2_buf_8`` drove about 600 um across the middle SRAMs, read up to
+  1.1 ns of slew once routed, and the routed balance did not converge
+  behind them. On S14's placement the pass after each balance took the
+  clock buffers over 0.1 ns of slew after the tree from 280 to 123 (all
+  ``sg13g2_buf_16``) and the spread after the routed repair to 0.272 ns
+  (trial T16, ``runs/s13_s14_release_pins.rst``).
 - A port register that arrives more than 0.2 ns after the register mean is
   hung on an earlier net of its own branch, 0.35 to 0.65 ns before the mean,
   through a buffer at the register and one at the tap, as in release 1.1.

@@ -43,6 +43,10 @@ K7-K8  trials    routed repair   see K7    n/a        n/a      0         0      
 S10    (a)       sign-off        +0.183    0.00       +0.019   0         0      902,089 cell um2
 S11    3e05958   routed repair   n/a       n/a        n/a      n/a       n/a    stopped, as S10
 S12    13e8d69   sign-off        +0.278    0.00       +0.0035  0         0      903,956 cell um2
+S13    50d33f2   detailed route  n/a       n/a        n/a      n/a       n/a    stopped, pins moved
+S14    354fdfe   routed repair   -0.380    n/a        -0.414   0         n/a    stopped, spread 1.129
+T15    trial     global route    n/a       n/a        n/a      GRT-0116  n/a    on S14's placement
+T16    trial     routed repair   +0.047    n/a        +0.036   0         n/a    on S14's placement
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -77,7 +81,16 @@ final clock report's spread at 0.356 ns. S11, a clean clone of 3e05958,
 wrote S10's figures up to its first repair round and was stopped. S12, a
 clean clone of 13e8d69, met every target (spread 0.350 ns in the final
 clock report, setup +0.278 ns) and ended in SIGNOFF FAIL only on the stale
-pending row of the setup goal.
+pending row of the setup goal. S13, a clean clone of 50d33f2 meant as the
+release run, was stopped during detailed routing once S12's pins were found
+away from their release 1.1 places. S14, a clean clone of 354fdfe with the
+pins at those places, was stopped in the third round of its routed repair,
+whose own figures it gives (both corners loaded), with the spread at
+1.129 ns after two rounds. T15 and T16 rebuilt the tree and routing on
+S14's placement with the taps sized again after legalization: T15 failed
+global routing after its hold repair, and T16 (slew pass after each balance
+pass) ended its routed repair with the spread at 0.272 ns, giving the
+repair stage's own figures.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
@@ -88,4 +101,5 @@ Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`b1_power_baseline`, :doc:`c1_clock_tree_trials` (with C0),
 :doc:`s8_signoff` (with S7), :doc:`k1_routed_clock_balance`,
 :doc:`s9_signoff`, :doc:`k7_k8_routed_balance_rounds`,
-:doc:`s10_s12_signoff` (with S11).
+:doc:`s10_s12_signoff` (with S11), :doc:`s13_s14_release_pins` (with T15
+and T16).

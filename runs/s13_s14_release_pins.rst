@@ -120,3 +120,65 @@ during the third round, after its second extraction. Its verdict was never
 written; the layout below is the routed database after round 2.
 
 .. image:: s14_routed.png
+
+T15 and T16
+-----------
+
+Both trials rebuilt the tree, routing and (T16) the routed repair from
+S14's placement (``3_place.odb``, copied), with the flow of commit 354fdfe
+and a changed ``flow/scripts/post_cts.tcl``. They are not clean checkouts,
+and neither ran sign-off.
+
+T15 ran the tree's slew pass (a buffer of ``sg13g2_buf_2`` to
+``sg13g2_buf_8`` whose loads see more than 0.1 ns is made one size
+stronger, three rounds) once more after the port register step, over the
+taps that the balance had built. It upsized 178, 105 and 42 buffers. The
+estimated spread after the tree was 0.676 ns (S14: 0.702 ns), but the
+upsizing came after the balance and moved the taps' registers earlier, so
+the hold repair at global routing inserted 200 buffers (S14: 82), and the
+incremental global route after it failed on congestion (GRT-0116) over the
+middle SRAMs, where S14 had already needed nine extra iterations.
+
+T16 runs the slew pass inside each balance pass, after its legalization, so
+that the next pass balances the stronger taps, and once more after the port
+register step. The balance passes upsized 36, 10 and 311 buffers and the
+last pass 31.
+
+=========================================  =================  =================
+Figure (slow, flow's own)                  S14                T16
+=========================================  =================  =================
+Spread after the tree, estimated           0.702 ns           0.583 ns
+Clock buffers over 0.1 ns slew after it    280                123 (all buf_16)
+Hold buffers at global routing             82                 1
+Spread after detailed routing              1.372 ns           0.868 ns
+Setup / hold after detailed routing        +0.376 / -0.401    +0.271 / -0.104
+=========================================  =================  =================
+
+T16's routed repair:
+
+=====  =========  ==========  =========  ===========  ============
+Round  Predicted  Extracted   Setup (a)  Hold (a)     Cells (nets)
+=====  =========  ==========  =========  ===========  ============
+(b)    n/a        0.868 ns    +0.271 ns  -0.104 ns    n/a
+1      0.267 ns   0.669 ns    -0.578 ns  -0.114 ns    525 (866)
+2      0.236 ns   0.458 ns    +0.231 ns  -0.013 ns    224 (406)
+3      0.246 ns   0.335 ns    +0.053 ns  +0.032 ns    549 (812)
+4      0.243 ns   0.272 ns    +0.047 ns  +0.036 ns    55 (105)
+=====  =========  ==========  =========  ===========  ============
+
+(a) and (b) as above. Round 1's prediction was 0.115 ns late on average
+(0.061 ns rms). Its latest registers, ``u_slot1.rdata[50]`` to ``[58]``,
+were 0.62 ns later than predicted, behind a repeater of ``sg13g2_buf_16``
+below the middle SRAMs that drives their leaf buffer 454 um away across
+them; its slew there was 0.094 ns, so the remaining error is the delay of
+the routed wire over the SRAMs, not a slow edge.
+
+The last extraction read a register arrival spread of 0.272 ns at slow,
+within the limit of 0.35 ns, against S12's 0.330 ns at the same point of
+the stage, and ``make check-pins`` passed on T16's routed database. T16 did
+not run the finish stage, the final clock report or sign-off, so these are
+the repair stage's figures on the extracted layout. Commit f659564 makes
+T16's tree step the flow's (with its comment reworded). It has not been run from a clean checkout: the
+next full run is the first, and it is also the release candidate.
+
+.. image:: t16_routed.png

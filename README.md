@@ -20,26 +20,25 @@ buildable from its commit, as does release 1.0 (commit fd38cfd, run S1).
 
 Release 1.2, a power recovery by register-bank clock gating and a leaner
 clock tree, is under way on main and is **not signed off**. Run S12, one
-`make signoff` from a clean clone of commit 13e8d69, met every target of
-release 1.2 ([runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst)): power
-35.1 mW in total against 47 and 14.8 mW in the clock group against 17, the
-register arrival spread of `clk` at slow at 0.350 ns against 0.35 ns in
-the final clock report (no room left), setup at slow +0.278 ns against the
-goal of +0.2 ns, and every sign-off class. Its verdict was still SIGNOFF
-FAIL, on one item: the pending row of the setup goal, which nothing failed
-under any more. `signoff/pending` is now empty. The release run, one `make
-signoff` from a clean checkout started early in a session and then
-`signoff run signoff/maumee_brx.toml --release` on its build, has not been
-made. Earlier full runs: S10 (spread 0.356 ns, setup +0.183 ns, one slew
-pin; same file), S9 at commit 2fabf83 (spread 0.410 ns, setup +0.044 ns,
-[runs/s9_signoff.rst](runs/s9_signoff.rst)) and S8 at commit 62daaae
-(spread 1.171 ns, [runs/s8_signoff.rst](runs/s8_signoff.rst)). Main's RTL
-is release 1.2's: the register-bank gates entered at commit bd83cce for the
-plan change of release 1.2, and the report counter was split at commit
-1f3b789 for S9's setup report, as the RTL freeze rule allows. The figures
-of this README come from runs S6 (release 1.1), S10 and S12, as each table
-says; commits after 13e8d69 change only documents, run records and the
-list of open items (`signoff/pending`).
+`make signoff` from a clean clone of commit 13e8d69, met every numeric
+target of release 1.2 ([runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst)):
+power 35.1 mW in total against 47 and 14.8 mW in the clock group against 17,
+the register arrival spread of `clk` at slow at 0.350 ns against 0.35 ns,
+setup at slow +0.278 ns against the goal of +0.2 ns, and every sign-off
+class. But the pin placer had moved 85 of the 97 ports away from their
+release 1.1 places, which release 1.2 must keep (71 in S8 and S9, 85 in
+S10), so none of those layouts can be released. Since commit 354fdfe every
+port is placed from release 1.1's pin placement (`flow/pins.tcl`) and
+checked by `make check-pins`. The first full run with those pins, S14 at
+commit 354fdfe, did not converge in the routed clock balance (spread
+1.129 ns after two rounds) and was stopped
+([runs/s13_s14_release_pins.rst](runs/s13_s14_release_pins.rst)). The
+spread is listed in `signoff/pending`, and the release run has not been
+made. Main's RTL is release 1.2's: the register-bank gates entered at
+commit bd83cce for the plan change of release 1.2, and the report counter
+was split at commit 1f3b789 for S9's setup report, as the RTL freeze rule
+allows. The figures of this README come from runs S6 (release 1.1), S10,
+S12 and S14, as each table and paragraph says.
 
 ## Targets and results
 
@@ -78,7 +77,12 @@ unless the run column says otherwise.
 Figures of runs S12 (one `make signoff` from a clean clone of commit
 13e8d69) and S10 (commit 3e05958's routed repair on commit 08ff294's tree),
 against the targets of release 1.2 and the figures of S6
-([runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst)).
+([runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst)). The last row was
+measured afterwards on the final databases of those runs with `make
+check-pins` at commit 354fdfe. S14, the first full run with the pins at
+their release 1.1 places, was stopped in its routed repair and has no
+sign-off figures; its stage figures are in
+[runs/s13_s14_release_pins.rst](runs/s13_s14_release_pins.rst).
 
 | Target | Limit | S12 | S10 | S6 |
 | --- | --- | --- | --- | --- |
@@ -97,6 +101,7 @@ against the targets of release 1.2 and the figures of S6
 | Clock gates | - | 104 | 104 | 3 |
 | Bench, five runs (processor time) | 40 s | **92 s** | **76 s** | 36.6 s |
 | Mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 26 of 30, 16 of 20 |
+| Ports at their release 1.1 places (`make check-pins`) | 97 of 97 | **12 of 97** | **12 of 97** | 97 of 97 |
 
 ## Status
 
@@ -172,26 +177,44 @@ in all unless stated):
 - The antenna loop after detailed routing stops when `check_antennas` finds
   no violation (S8 routed once there, with 13 diodes); the loop of the
   routed repair stage does the same since commit d87b87a.
+- Pins at release 1.1's places (commit 354fdfe): `flow/pins.tcl`, written
+  again from commit 79ecd9e by `make release-pins`, placed before global
+  placement, and `make check-pins` on the final layout (and in CI on the
+  placed design), which fails S8 to S12 and passes S6, with
+  `check-pins-bad` rejecting a pin moved by one track.
+- The tree report's walk passes the routed balance's delay cells and fails
+  if it misses a register that the timer clocks (commit ead41ac). The
+  final tree reports of S9 to S12 had left out the 41 gates and 2,208
+  registers behind such cells; their spread and power figures came from
+  other reports and stand.
 
 Release 1.2, open:
 
-- The release run. S12 met every target, but its commit still listed S10's
-  misses in `signoff/pending`, so its verdict was SIGNOFF FAIL on that
-  stale row, and it was started late in a session. Next: one `make signoff
-  SIGNOFF_ARGS=--record` from a clean checkout of main (whose flow files
-  are 13e8d69's and whose `signoff/pending` is empty), started early in a
-  session on 8 threads, then `signoff run signoff/maumee_brx.toml
-  --release` on its build, the run record, `runs/signoff.csv` and the
-  integration tables.
-- The clock spread has no room: 0.350 ns of 0.350 ns in S12. Each reroute
-  of the routed balance still moves single branches by up to 0.5 ns against
-  its prediction (behind new stages, and behind tap repeaters that
-  legalization pushed to a macro's edge), and the fourth round's changes
-  came out 0.09 ns wider than predicted. Before S12 five approaches had
-  missed the limit: the balance after the tree on estimated wires (S8,
-  1.171 ns), the routed balance in trial versions (K1 to K6, best
-  0.418 ns), in full (S9, 0.410 ns) and with short taps, gate buffers and
-  four rounds (S10, 0.356 ns).
+- The clock spread with the pins at their release 1.1 places. S14 read
+  1.372 ns after detailed routing, and the routed balance predicted
+  0.274 ns and 0.258 ns for its first two rounds but extracted 1.106 ns and
+  1.129 ns. Balance taps and repeaters of `sg13g2_buf_2` to `sg13g2_buf_8`,
+  planned for segments of up to 400 um, were left by legalization driving
+  about 600 um across the middle SRAMs, and read up to 1.1 ns of slew once
+  routed. The routed balance then delayed the rest of the tree by up to
+  0.7 ns to meet them. Trials on S14's placement size the taps again after
+  legalization ([runs/s13_s14_release_pins.rst](runs/s13_s14_release_pins.rst)).
+  T16, with the slew pass after each balance pass, read 0.583 ns after the
+  tree (S14: 0.702 ns), 0.868 ns after detailed routing and 0.272 ns after
+  the routed repair's four rounds, within the limit; commit f659564 makes
+  its tree step the flow's. T16 ran neither the finish stage nor sign-off,
+  and no full run of f659564 has been made.
+  Before, the spread was missed by S8 (1.171 ns), K1 to K6 (best
+  0.418 ns), S9 (0.410 ns) and S10 (0.356 ns), and met by S12 (0.350 ns)
+  with the pins elsewhere.
+- The release run: one `make signoff SIGNOFF_ARGS=--record` from a clean
+  checkout of main (commit f659564's flow, the first full run of it) with
+  the spread row taken out of `signoff/pending` if it passes,
+  started early in a session on 8 threads, then `signoff run
+  signoff/maumee_brx.toml --release` on its build, the run record,
+  `runs/signoff.csv` and the integration tables. Its first attempt, S13 at
+  commit 50d33f2, was stopped during routing when the pins were found
+  moved.
 - Hold at fast is +0.0035 ns in S12 (`latency_min[1]` to
   `status_snap[121]`), inside the limit with little room.
 - `make views` passed in S9 and S10 (S10: the chip-level model check within
