@@ -46,6 +46,51 @@ proc buffer_for {load_pf} {
   return sg13g2_buf_16
 }
 
+# CLOCK FANOUT
+# The kit limits every output to a fanout of 8, clock nets too, and the tree
+# builder can still drive more from a subtree's root: in run S14 and trial
+# T16 clknet_0_u_ring.cfg_copy_clk drove 16 buffers, and sign-off failed it.
+# The loads of such a buffer are split by position into groups of at most 8,
+# each behind an sg13g2_buf_16 at its centroid.
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load x y pin
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins $pin
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+      -location [list [microns [expr {$sum_x / [llength $group]}]] [microns [expr {$sum_y / [llength $group]}]]] \
+      -buffer_name clock_fanout_buf -net_name clock_fanout
+  }
+  puts "Clock fanout: [$net getName] split, [llength $loads] loads in $groups groups"
+  incr split_nets
+}
+if {$split_nets > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # SRAM CLOCKS
 # The SRAMs are clocked BRX_SRAM_CLOCK_ADVANCE ns (slow corner) ahead of the
 # mean register arrival. Their input hold (up to 1.05 ns at slow) then needs
