@@ -276,6 +276,11 @@ it place the gates and finish the balance:
   behind the longest by up to 0.4 ns against the routed balance's
   prediction. An early leaf gets buffer stages ahead of its registers
   instead.
+- Right after the tree is built, a clock net that a buffer drives with
+  more than 8 loads (the kit's fanout limit) is split by position into
+  groups of at most 8, each behind an ``sg13g2_buf_16``. The tree builder
+  drove 16 buffers from the root of ``u_ring.u_cg_cfg_copy``'s subtree in
+  run S14 and trial T16, and sign-off failed that pin.
 - After each balance pass, and once more after the port register taps
   below, the slew pass runs again, because legalization moves a repeater
   planned over an SRAM to the macro's edge and leaves its tap to drive the

@@ -175,10 +175,33 @@ the routed wire over the SRAMs, not a slow edge.
 
 The last extraction read a register arrival spread of 0.272 ns at slow,
 within the limit of 0.35 ns, against S12's 0.330 ns at the same point of
-the stage, and ``make check-pins`` passed on T16's routed database. T16 did
-not run the finish stage, the final clock report or sign-off, so these are
-the repair stage's figures on the extracted layout. Commit f659564 makes
-T16's tree step the flow's (with its comment reworded). It has not been run from a clean checkout: the
-next full run is the first, and it is also the release candidate.
+the stage, and ``make check-pins`` passed on T16's routed database. T16
+then ran the finish stage and ``make clock-report-final``, which read
+0.286 ns at slow (4.354 to 4.639 ns), 0.214 ns at typical and 0.224 ns at
+fast, and ``signoff run signoff/maumee_brx.toml --only
+parasitics,slack,clocks,electrical`` on that build::
+
+    FAIL  electrical   13 of 19 items passed, 65 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_ring.cfg_copy_clk/X 16 (at most 8)
+    PASS  parasitics   3 of 3 items passed, 67 s
+    PASS  slack        42 of 42 items passed, 67 s
+    PASS  clocks       16 of 16 items passed, 144 s
+    figures: period_ns=8.695 setup_slack_ns=0.27119 hold_slack_ns=0.036485
+
+The fanout item failed the same way in all six mode and corner pairs. The
+net is the tree builder's own root of the subtree behind
+``u_ring.u_cg_cfg_copy``, with 16 buffers on it, and S14's tree had it
+too (S12's drove 8). Commit 648761a splits every clock net that a buffer
+drives with more than 8 loads into groups of at most 8 behind an
+``sg13g2_buf_16`` each, right after the tree is built. On T16's tree
+database it split this net into two groups of 8 and left no clock net over
+8; no flow run has used it yet. The other classes of sign-off (power,
+DRC, LVS, the bench and the rest) were not run on T16. The register spread
+of ``ring_clk`` at slow read 0.798 ns (S12: 0.555 ns), which has no limit
+of its own but enters the port skew of the ring's ports; the clocks class,
+which holds port skew, passed. Commit f659564 makes
+T16's tree step the flow's (with its comment reworded). Neither it nor
+648761a has been run from a clean checkout: the next full run is the
+first, and it is also the release candidate.
 
 .. image:: t16_routed.png

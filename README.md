@@ -200,16 +200,21 @@ Release 1.2, open:
   0.7 ns to meet them. Trials on S14's placement size the taps again after
   legalization ([runs/s13_s14_release_pins.rst](runs/s13_s14_release_pins.rst)).
   T16, with the slew pass after each balance pass, read 0.583 ns after the
-  tree (S14: 0.702 ns), 0.868 ns after detailed routing and 0.272 ns after
-  the routed repair's four rounds, within the limit; commit f659564 makes
-  its tree step the flow's. T16 ran neither the finish stage nor sign-off,
-  and no full run of f659564 has been made.
+  tree (S14: 0.702 ns), 0.868 ns after detailed routing, 0.272 ns after
+  the routed repair's four rounds and 0.286 ns in the final clock report,
+  within the limit; commit f659564 makes its tree step the flow's. Sign-off
+  on T16, with only the parasitics, slack, clocks and electrical classes,
+  passed setup (+0.271 ns at slow), hold (+0.036 ns) and the clocks class,
+  and failed one fanout pin of the tree builder's (16 of 8 at
+  `clkbuf_0_u_ring.cfg_copy_clk`, in S14's tree too). Commit 648761a splits
+  such nets after the tree; it was tried on T16's tree database only. No
+  full run of either commit has been made.
   Before, the spread was missed by S8 (1.171 ns), K1 to K6 (best
   0.418 ns), S9 (0.410 ns) and S10 (0.356 ns), and met by S12 (0.350 ns)
   with the pins elsewhere.
 - The release run: one `make signoff SIGNOFF_ARGS=--record` from a clean
-  checkout of main (commit f659564's flow, the first full run of it) with
-  the spread row taken out of `signoff/pending` if it passes,
+  checkout of main (the flow of commits f659564 and 648761a, in its first
+  full run) with `signoff/pending` emptied first,
   started early in a session on 8 threads, then `signoff run
   signoff/maumee_brx.toml --release` on its build, the run record,
   `runs/signoff.csv` and the integration tables. Its first attempt, S13 at
