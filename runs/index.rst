@@ -47,6 +47,7 @@ S13    50d33f2   detailed route  n/a       n/a        n/a      n/a       n/a    
 S14    354fdfe   routed repair   -0.380    n/a        -0.414   0         n/a    stopped, spread 1.129
 T15    trial     global route    n/a       n/a        n/a      GRT-0116  n/a    on S14's placement
 T16    trial     routed repair   +0.047    n/a        +0.036   0         n/a    on S14's placement
+T17    67a2a7a   global route    n/a       n/a        n/a      0         n/a    on S14's placement
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -90,7 +91,8 @@ whose own figures it gives (both corners loaded), with the spread at
 S14's placement with the taps sized again after legalization: T15 failed
 global routing after its hold repair, and T16 (slew pass after each balance
 pass) ended its routed repair with the spread at 0.272 ns, giving the
-repair stage's own figures.
+repair stage's own figures. T17 repeated the tree and global routing on
+S14's placement with the fanout split of 648761a as well.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
@@ -101,5 +103,5 @@ Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`b1_power_baseline`, :doc:`c1_clock_tree_trials` (with C0),
 :doc:`s8_signoff` (with S7), :doc:`k1_routed_clock_balance`,
 :doc:`s9_signoff`, :doc:`k7_k8_routed_balance_rounds`,
-:doc:`s10_s12_signoff` (with S11), :doc:`s13_s14_release_pins` (with T15
-and T16).
+:doc:`s10_s12_signoff` (with S11), :doc:`s13_s14_release_pins` (with T15,
+T16 and T17).

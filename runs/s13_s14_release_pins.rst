@@ -133,9 +133,9 @@ T15 ran the tree's slew pass (a buffer of ``sg13g2_buf_2`` to
 ``sg13g2_buf_8`` whose loads see more than 0.1 ns is made one size
 stronger, three rounds) once more after the port register step, over the
 taps that the balance had built. It upsized 178, 105 and 42 buffers. The
-estimated spread after the tree was 0.676 ns (S14: 0.702 ns), but the
-upsizing came after the balance and moved the taps' registers earlier, so
-the hold repair at global routing inserted 200 buffers (S14: 82), and the
+estimated spread after the tree was 0.676 ns (S14: 0.702 ns). The upsizing
+came after the balance, so no pass balanced the stronger taps. The hold
+repair at global routing reported 200 inserted buffers (S14: 82), and the
 incremental global route after it failed on congestion (GRT-0116) over the
 middle SRAMs, where S14 had already needed nine extra iterations.
 
@@ -149,7 +149,7 @@ Figure (slow, flow's own)                  S14                T16
 =========================================  =================  =================
 Spread after the tree, estimated           0.702 ns           0.583 ns
 Clock buffers over 0.1 ns slew after it    280                123 (all buf_16)
-Hold buffers at global routing             82                 1
+Hold buffers at global routing (RSZ-0032)  82                 1
 Spread after detailed routing              1.372 ns           0.868 ns
 Setup / hold after detailed routing        +0.376 / -0.401    +0.271 / -0.104
 =========================================  =================  =================
@@ -205,3 +205,15 @@ T16's tree step the flow's (with its comment reworded). Neither it nor
 first, and it is also the release candidate.
 
 .. image:: t16_routed.png
+
+T17
+---
+
+T17 ran the tree and global routing from S14's placement with the flow of
+commit 67a2a7a, which holds both tree changes. The split gave
+``clknet_0_u_ring.cfg_copy_clk`` two groups of 8, and no clock net had more
+than 8 loads after the tree. The estimated spread after the tree was
+0.583 ns, as in T16, and global routing ended without overflow, but its
+hold repair found 245 endpoints (T16: 202) and reported 168 inserted
+buffers (T16: 1), mostly on scan inputs. Detailed routing and the routed
+repair were not run.

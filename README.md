@@ -207,8 +207,10 @@ Release 1.2, open:
   passed setup (+0.271 ns at slow), hold (+0.036 ns) and the clocks class,
   and failed one fanout pin of the tree builder's (16 of 8 at
   `clkbuf_0_u_ring.cfg_copy_clk`, in S14's tree too). Commit 648761a splits
-  such nets after the tree; it was tried on T16's tree database only. No
-  full run of either commit has been made.
+  such nets after the tree. T17 ran both changes through global routing on
+  S14's placement: no clock net over 8 loads, the same estimated spread as
+  T16 (0.583 ns) and no overflow, but 168 hold buffers reported at global
+  routing (T16: 1). No full run of either commit has been made.
   Before, the spread was missed by S8 (1.171 ns), K1 to K6 (best
   0.418 ns), S9 (0.410 ns) and S10 (0.356 ns), and met by S12 (0.350 ns)
   with the pins elsewhere.
