@@ -38,7 +38,7 @@ made. Main's RTL is release 1.2's: the register-bank gates entered at
 commit bd83cce for the plan change of release 1.2, and the report counter
 was split at commit 1f3b789 for S9's setup report, as the RTL freeze rule
 allows. The figures of this README come from runs S6 (release 1.1), S10,
-S12 and S14, as each table and paragraph says.
+S12 and S14 and trials T16 and T17, as each table and paragraph says.
 
 ## Targets and results
 
