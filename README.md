@@ -33,8 +33,8 @@ checked by `make check-pins`. The first full run with those pins, S14 at
 commit 354fdfe, did not converge in the routed clock balance (spread
 1.129 ns after two rounds) and was stopped
 ([runs/s13_s14_release_pins.rst](runs/s13_s14_release_pins.rst)). The
-spread is listed in `signoff/pending`, and the release run has not been
-made. Main's RTL is release 1.2's: the register-bank gates entered at
+spread and a fanout pin that a trial found are listed in
+`signoff/pending`, and the release run has not been made. Main's RTL is release 1.2's: the register-bank gates entered at
 commit bd83cce for the plan change of release 1.2, and the report counter
 was split at commit 1f3b789 for S9's setup report, as the RTL freeze rule
 allows. The figures of this README come from runs S6 (release 1.1), S10,
