@@ -207,7 +207,7 @@ module brx_corr (
 
   always_ff @(posedge clk) begin
     if (run && release_done) begin
-      inst_window <= (inst_distance >= 16'd3000) & (inst_distance <= 16'd5333);
+      inst_window <= (inst_distance >= 16'd3000) & (inst_distance <= 16'd5354);
       inst_start  <= (ring_wptr >= 9'd39) ? ring_wptr - 9'd39 : ring_wptr + 9'd345;
     end
   end

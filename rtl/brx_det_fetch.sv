@@ -62,7 +62,9 @@ module brx_det_fetch (
   logic        pop;
   logic        raise;
 
-  assign raise = burst_valid & (words_to_request != 5'd0) & ~det_rd_req & ~hold
+  // A new request rises in the cycle in which the last one is granted, so
+  // words can arrive in consecutive cycles.
+  assign raise = burst_valid & (words_to_request != 5'd0) & (~det_rd_req | det_rd_gnt) & ~hold
                & (reserved != 3'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,8 +185,17 @@ module brx_det_fetch (
   logic       consume;
   logic [63:0] head;
 
+  // The first step of a burst that directly follows the last step of
+  // another takes the prefetched words as they come. A burst that starts an
+  // idle detector waits for two words, so that neither a first word of one
+  // sample nor a grant wait for the next word can starve it.
+  logic       follows;
+  logic       enough;
+
+  assign follows    = sample_valid & sample_last;
+  assign enough     = (in_burst | follows) ? (filled != 3'd0) : (filled >= 3'd2);
   assign head       = slot[read_pointer];
-  assign consume    = advance & (filled != 3'd0);
+  assign consume    = advance & enough;
   assign nibble_now = in_burst ? nibble : burst_start[3:0];
   assign step_now   = in_burst ? step : 8'd0;
   assign pop        = consume & ((nibble_now == 4'd15) | (step_now == 8'd255));

@@ -2,7 +2,7 @@
 module brx_mbist (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        bist_start,
+  input  logic        bist_start,       // one cycle: bist_start rose at the previous clk edge
   output logic        bist_done,
   output logic [7:0]  bist_fail,
   input  logic [3:0]  cfg_bist_inject,
@@ -42,7 +42,6 @@ module brx_mbist (
 
   // SEQUENCER
   state_t     state;
-  logic       start_seen;           // bist_start on the previous clk_bist edge
   logic       start;
   logic [7:0] inject_mask;
 
@@ -78,15 +77,8 @@ module brx_mbist (
   logic [7:0] mismatch;
 
   // START
-  assign start = bist_start & ~start_seen & (state == IDLE);
-  assign busy  = (state != IDLE) | start_seen;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      start_seen <= 1'b0;
-    else
-      start_seen <= bist_start;
-  end
+  assign start = bist_start & (state == IDLE);
+  assign busy  = (state != IDLE);
 
   // MARCH DECODE
   assign run          = (state == RUN);

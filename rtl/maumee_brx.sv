@@ -145,18 +145,26 @@ module maumee_brx #(
   logic det_busy;
   logic fmt_busy;
   logic bist_busy;
-  logic bist_start_q;
+  logic bist_start_q;                 // bist_start at the previous clk edge
+  logic bist_start_rise;              // bist_start rose at the previous clk edge
+
+  // bist_start is sampled at every edge, in reset too, so that a level that
+  // is high when the reset releases is no rise. The rise flag is held clear
+  // by the synchronized reset, so a rise while rst_n is low or at the first
+  // two edges after it rises starts no test.
+  always_ff @(posedge clk)
+    bist_start_q <= bist_start;
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n)
-      bist_start_q <= 1'b0;
+      bist_start_rise <= 1'b0;
     else
-      bist_start_q <= bist_start;
+      bist_start_rise <= bist_start & ~bist_start_q;
   end
 
   assign det_clock_en  = desc_valid | det_busy | pipe_clear;
   assign fmt_clock_en  = word_valid | fmt_busy | pipe_clear;
-  assign bist_clock_en = bist_start_q | bist_busy;
+  assign bist_clock_en = bist_start_rise | bist_busy;
 
   brx_clock_gate u_cg_det (
     .clk(clk), .enable(det_clock_en), .test_enable(scan_en), .gated_clk(clk_det));
@@ -230,7 +238,7 @@ module maumee_brx #(
 
   brx_mbist u_mbist (
     .clk(clk_bist), .rst_n(rst_sync_n),
-    .bist_start(bist_start_q), .bist_done(bist_done), .bist_fail(bist_fail),
+    .bist_start(bist_start_rise), .bist_done(bist_done), .bist_fail(bist_fail),
     .cfg_bist_inject(cfg_bist_inject), .report_open(report_open),
     .busy(bist_busy), .pipe_hold(pipe_hold), .pipe_clear(pipe_clear),
     .session(bist_session),

@@ -13,6 +13,7 @@ module tb_mbist;
   // START REGISTER AND CLOCK GATE AS IN THE TOP
   logic        bist_start = 1'b0;
   logic        bist_start_q;
+  logic        bist_start_rise;
   logic        bist_busy;
   logic        clk_bist;
   logic        bist_done;
@@ -30,15 +31,18 @@ module tb_mbist;
   logic [8:0]  bist_raddr;
   logic [15:0] bist_pattern;
 
+  always_ff @(posedge clk)
+    bist_start_q <= bist_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      bist_start_q <= 1'b0;
+      bist_start_rise <= 1'b0;
     else
-      bist_start_q <= bist_start;
+      bist_start_rise <= bist_start & ~bist_start_q;
   end
 
   brx_clock_gate u_cg_bist (
-    .clk(clk), .enable(bist_start_q | bist_busy), .test_enable(1'b0), .gated_clk(clk_bist));
+    .clk(clk), .enable(bist_start_rise | bist_busy), .test_enable(1'b0), .gated_clk(clk_bist));
 
   // FUNCTIONAL TRAFFIC
   // Every functional port requests at random, so only session keeps the
@@ -67,7 +71,7 @@ module tb_mbist;
 
   brx_mbist u_mbist (
     .clk(clk_bist), .rst_n(rst_n),
-    .bist_start(bist_start_q), .bist_done(bist_done), .bist_fail(bist_fail),
+    .bist_start(bist_start_rise), .bist_done(bist_done), .bist_fail(bist_fail),
     .cfg_bist_inject(cfg_bist_inject), .report_open(report_open),
     .busy(bist_busy), .pipe_hold(pipe_hold), .pipe_clear(pipe_clear),
     .session(session),
