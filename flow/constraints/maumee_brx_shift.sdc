@@ -7,9 +7,10 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Scan shift holds scan_en high.
+# Scan shift holds scan_en high, which is also the test enable of every
+# clock gate, so every gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode hands both resets to their ports and opens every clock gate.
+# Test mode hands both resets to their ports.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

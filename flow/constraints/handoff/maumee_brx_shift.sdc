@@ -16,9 +16,10 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Scan shift holds scan_en high, so every flop takes its scan input.
+# Scan shift holds scan_en high, so every flop takes its scan input and
+# every clock gate, whose test enable it is, is open.
 set_case_analysis 1 [get_ports scan_en]
-# test_mode hands both resets to their ports and opens every clock gate.
+# test_mode hands both resets to their ports.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES
