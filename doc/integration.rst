@@ -503,9 +503,11 @@ Chain  Flops   Clock
 S6, layout of commit 79ecd9e, 7,383 flops in all.
 
 Shift needs ``scan_en`` and ``test_mode`` high and both clocks at 40 ns.
-``test_mode`` also opens every clock gate and puts the resets under port
-control. A full load takes 982 shift cycles (39.3 us). Capture
-(``test_mode`` high, ``scan_en`` low) is not a timed mode of the hand-off.
+Every clock gate takes ``scan_en`` as its test enable, so all gates are open
+in shift. ``test_mode`` only puts the resets under port control. A full load
+takes 982 shift cycles (39.3 us). In capture (``test_mode`` high, ``scan_en``
+low) a gated flop is clocked only when its gate's functional enable is high.
+Capture is not a timed mode of the hand-off.
 
 Memory test
 -----------

@@ -82,7 +82,8 @@ Word   Bits        Content
 
 ``rpt_last`` is high with word 8 only. The bits are the 256 detected channel
 bits from the first ramp-up bit of the burst, as modulated (a one is a
-positive frequency deviation).
+positive frequency deviation). Bits of a burst that lie before the first
+input sample after a reset or memory test are undefined.
 
 Reports leave in the order in which their bursts become complete in the slot
 buffer. Bursts that become complete in the same bit period leave in
@@ -90,7 +91,8 @@ ascending channel order.
 
 Back-pressure. ``rpt_ready`` may stay low for up to 100 bit periods
 (5.2 ms, or 600,000 cycles) at any time without losing a report, even with
-all 64 channels bursting in every slot. This limit is set by the slot buffer.
+all 64 channels bursting in every slot. Two such stalls must be at least
+20,000 cycles of ``rpt_ready`` high apart. This limit is set by the slot buffer.
 The first samples of a burst are overwritten 128 bit periods after the burst
 is complete, and the detector takes up to 3 bit periods for the bursts ahead
 of it. The descriptor queue holds 64 completed bursts and is not the limit,
@@ -121,7 +123,8 @@ bit first. Chained blocks pass ``ring_so`` to the next block's ``ring_si``.
 =========  ======================  =======  ==================================================
 Bits       Field                   Reset    Function
 =========  ======================  =======  ==================================================
-7:0        ``sync_threshold``      48       lowest correlation peak accepted as a sync
+7:0        ``sync_threshold``      48       lowest correlation peak accepted as a sync,
+                                            unsigned. Values above 96 accept no sync
 71:8       ``chan_mask``           all 1    channel k is searched when bit k is set
 75:72      ``bist_inject``         0        when bit 3 is set, the memory test writes the
                                             wrong background into macro
@@ -184,6 +187,9 @@ from the third edge on.
 
 Both resets together return the whole block to its reset state.
 
+``ring_clk`` may start at any time after power-up. Until the ring has left
+reset, the compute domain uses the reset configuration.
+
 A reset that falls during a configuration transfer leaves the compute copy
 either at the reset values or at the held configuration, not at a mixture of
 the two. The rules above then make both copies agree after the reset.
@@ -193,7 +199,9 @@ Memory test
 
 A memory test starts on a rising edge of ``clk`` where ``bist_start`` is high
 and was low on the previous edge, unless a test is running or ``rst_n`` is low.
-``bist_done`` falls and ``bist_fail`` clears when it starts.
+``bist_start`` is ignored while ``rst_n`` is low and at the first two rising
+edges of ``clk`` after it rises, so a level that is high then starts no test.
+``bist_done`` falls and ``bist_fail`` clears when a test starts.
 
 The test proceeds as follows.
 
@@ -207,11 +215,15 @@ The test proceeds as follows.
   samples, partial bursts and reports not yet started are discarded, and the
   memories are initialized again.
 - ``bist_done`` rises, with ``bist_fail[k]`` set for each macro k that failed.
-  Both hold until the next test or ``rst_n``.
+  Both hold until the next test or ``rst_n``. A ``bist_fail`` bit rises at the
+  first failing read of its macro and is final when ``bist_done`` rises.
 
 The configuration and the status counters are kept. A test completes within
 40,000 cycles once the report on the port has been completed. A report held
-by a low ``rpt_ready`` delays the test by the length of the stall. ``bist_start`` is ignored while a test runs.
+by a low ``rpt_ready`` delays the test by the length of the stall.
+``bist_start`` is ignored while a test runs. A test runs until the edge at
+which ``bist_done`` rises, and a rise of ``bist_start`` sampled at that edge
+starts the next test.
 
 Macro numbering for ``bist_fail`` and ``bist_inject``:
 

@@ -96,11 +96,13 @@ bit periods.
 
 The slot of an instant is that of the latest slot marker whose input count
 is at or below T(j). The sync search of a slot accepts a sync whose last bit
-ends between bit 36 and bit 64 of the slot (instants 144 to 256 of the slot).
+ends between bit 36 and bit 64 of the slot (instants 144 to 257 of the slot).
 A real sync cannot end before bit 40, after 16 ramp-up bits and the 24 sync
 bits. The window starts 4 bits early to allow early arrival, and ends late
 enough that the previous slot's burst, which may run 24 bits into this slot,
-is complete before the timing of its channel can change.
+is complete before the timing of its channel can change. The score of a sync
+peaks up to one instant after its last bit, so the window ends one instant
+after bit 64.
 
 A burst occupies the 256 bits from its first ramp-up bit. With its sync
 ending at bit g, these are bits g - 39 to g + 216. It is complete when bit
@@ -283,12 +285,14 @@ others          5,894      5,894      5,894
 total           41,651     41,951     42,650
 ==============  =========  =========  =========
 
-Every setting lies above the estimate, and four states come nearest. Four
-states also lose nothing here. With BT = 0.28 the Gaussian tails of bits
-t - 2 and t + 2 move the phase increment over bit t by under 0.02 of the
-sample LSB. The rounded expected-increment table therefore depends on three
-bits only, and the fourth state bit and the survivor bit do not change any
-branch metric. ``NSTATES`` is therefore 4.
+Every setting lies above the estimate, and four states come nearest.
+``NSTATES`` is therefore 4, the smallest of the 4 to 16 states that the
+statement of work accepts. Four states cost some decisions. With
+``NSTATES`` = 4 (K = 2) the table index is (survivor << 3) | (p << 1) | b, so
+index bit 3, the bit of sample t - 1, is a survivor bit, and the table
+differs between indices 0 to 7 and 8 to 15. Four states therefore decide bit
+t - 1 per survivor where eight states keep it in the state, and they can
+decode a bit wrongly that eight states decode right.
 
 The planned size is corrected to 40,000 logic cells. This is the estimate
 corrected after trial synthesis, not a miss of the plan: nothing was padded

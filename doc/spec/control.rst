@@ -164,14 +164,16 @@ Memory test
 -----------
 
 The memory test is a sequencer with a shared address counter and a compare
-stage. It runs on ``clk_bist``, whose gate is open while ``bist_start_q`` or
-``busy`` is high. ``busy`` is high from the start until ``bist_done`` rises,
-and while the registered copy of ``bist_start_q`` is high, so that the start
-detector always sees ``bist_start_q`` fall.
+stage. ``bist_start_q`` samples ``bist_start`` at every edge of ``clk`` and
+has no reset, so a level that is high when the reset releases is no rise.
+``bist_start_rise`` registers ``bist_start`` high with ``bist_start_q`` low
+and is held clear by the synchronized reset, so a rise while ``rst_n`` is low
+or at the first two edges after it rises is dropped. The sequencer runs on
+``clk_bist``, whose gate is open while ``bist_start_rise`` or ``busy`` is
+high. ``busy`` is high from the start until ``bist_done`` rises.
 
-A test starts on a cycle where ``bist_start_q`` is high, its registered copy is
-low and no test runs. The sequence is as follows, with edge 0 the starting
-edge:
+A test starts on a cycle where ``bist_start_rise`` is high and no test runs.
+The sequence is as follows, with edge 0 the starting edge:
 
 ============  ==============================================================
 Edge          Action

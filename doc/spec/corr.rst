@@ -98,10 +98,11 @@ modulo 2^16:
 - M = ML if (T(j) - ML) mod 2^16 < 2^15, else M = MP,
 - d = (T(j) - M) mod 2^16,
 - the stamp is d mod 2^15,
-- the instant lies in the sync window when 3,000 <= d <= 5,333.
+- the instant lies in the sync window when 3,000 <= d <= 5,354.
 
 A slot is 21,333 1/3 input samples and a bit 83 1/3, so the window covers a
-sync ending between bit 36 and bit 64 of the slot (instants 144 to 256). With
+sync ending between bit 36 and bit 64 of the slot (instants 144 to 257), the
+last instant being the one at which a sync that ends at bit 64 can peak. With
 markers 21,333 or 21,334 samples apart, the burst of the previous slot is
 complete 24 bits into the slot and is pushed at bit 25, before the window
 opens. Without any marker the window recurs every 65,536 input samples.
@@ -153,8 +154,9 @@ after the alternating ramp-up bits, and 85 / 1024 is close to 1 / 12. One
 unit of F is 1/8 of a history LSB, 2 phase units per channel sample or
 97.7 Hz, so F spans -3.1 to +3.0 kHz. The 4-bit history limits the useful
 range. Beyond about 1.5 kHz the peaks of full-deviation bits reach the size
-penalty, and the estimate is linear to within about 10% up to 1 kHz. F is
-sent as ``foff`` in the descriptor.
+penalty, and the mean estimate is linear to within about 10% up to 1 kHz.
+A single clean burst's F lies within 2.5 units of its offset up to 1 kHz. F
+is sent as ``foff`` in the descriptor.
 
 Per-channel step
 ----------------

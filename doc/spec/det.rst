@@ -101,13 +101,21 @@ not asserted under ``hold``). It requests word (start >> 4) and the following
 words mod 24, 16 words when start is a multiple of 16 and 17 otherwise, one
 request at a time. ``det_rd_req`` with ``det_rd_chan`` and ``det_rd_word``
 holds until ``det_rd_gnt``, and the word is expected with ``det_rd_valid`` in
-a later cycle, in request order. Nibble i of the word is entry 16w + i.
+a later cycle, in request order. The next request may be raised in the cycle
+of the grant, so words can arrive in consecutive cycles. Nibble i of the word
+is entry 16w + i.
 
 The prefetch buffer holds five words. It covers a grant wait of up to 16
 cycles and a read latency of up to 4 cycles at the worst burst boundary (one
 full word and two words holding one sample each), so the trellis does not
 starve. The next descriptor is taken once the last word of the current burst
 has arrived, so reads of the next burst overlap the end of the current one.
+A burst that starts an idle detector takes its first step only once two of
+its words are in the buffer, because its first word may hold a single sample
+and the next word may wait up to 16 cycles for its grant. A burst whose first
+step directly follows the last step of the previous one starts on its first
+word. Either way the 256 steps of a burst are taken in consecutive cycles
+while ``rpt_ready`` is high.
 
 Stale bursts
 ------------
