@@ -17,7 +17,11 @@ PLACED ?= $(RESULTS)/3_place.odb
   check-pins check-pins-bad release-pins
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-check signoff-function ci-place early check-floorplan-bad
+ci: model-test cases-check signoff-function ci-place early check-floorplan-bad start-checks
+
+.PHONY: start-checks
+start-checks:
+	for target in $(START_CHECKS); do $(MAKE) --no-print-directory $$target || exit 1; done
 
 test: ci
 
@@ -330,6 +334,42 @@ stale-bench:
 
 stale-bench-bad:
 	bash scripts/stale_bench.sh --break
+
+# MEMORY-TEST START, DETECTOR FILL AND WINDOW END
+# Top-level benches of the memory-test start around rst_n, of 64 bursts
+# that each start an idle detector on a one-sample word, and of syncs ending
+# at the window's last bit; and a unit bench of the detector's first step
+# under grant waits. Each bad target runs its bench on a copy of the RTL
+# with the rule undone and passes only when the bench fails.
+.PHONY: bist-bench bist-bench-bad prefetch-bench prefetch-bench-bad window-bench window-bench-bad \
+  fetch-start fetch-start-bad
+START_CHECKS = bist-bench bist-bench-bad prefetch-bench prefetch-bench-bad window-bench window-bench-bad \
+  fetch-start fetch-start-bad
+OWN_CHECKS += $(START_CHECKS)
+
+bist-bench:
+	bash scripts/bist_bench.sh
+
+bist-bench-bad:
+	bash scripts/bist_bench.sh --break
+
+prefetch-bench:
+	bash scripts/prefetch_bench.sh
+
+prefetch-bench-bad:
+	bash scripts/prefetch_bench.sh --break
+
+window-bench:
+	bash scripts/window_bench.sh
+
+window-bench-bad:
+	bash scripts/window_bench.sh --break
+
+fetch-start:
+	bash tests/unit/det/run_fetch_start.sh
+
+fetch-start-bad:
+	bash tests/unit/det/run_fetch_start.sh --break
 
 # BANK GATES
 # Every register-bank gate of the synthesized netlist, with the flops behind
