@@ -241,48 +241,58 @@ Stale-chain bench
 ~~~~~~~~~~~~~~~~~
 
 A second top-level testbench, ``tests/stale/maumee_brx_stale_tb.sv``, has a
-single run. It checks the one rule of ``detect_cycles`` that the main bench
-cannot reach, that a descriptor waiting while an empty detector fills for
-the next burst is not counted. The correlator pushes descriptors at least 8
-cycles apart, and the fill takes 8 cycles from the take to the first step,
-so a waiting descriptor normally appears in the cycle of the first step at
-the earliest. Only a chain of stale descriptors, which the queue drops one
-every two cycles, can bring a fresh one two cycles after a take. The bench
-builds that case at the ports. The cycles below count from the rise of
-``rst_n`` and come from a copy of the bench with probes inside the design,
-kept outside the repository.
+single run. It checks the rule of ``detect_cycles`` that a descriptor
+waiting while an empty detector fills for the next burst is not counted,
+with an exact figure and a wait of seven cycles. The correlator pushes
+descriptors at least 8 cycles apart. The fill takes 9 cycles from the take
+to the first step, because the first step of a burst that starts an idle
+detector waits for two words in the prefetch buffer. A descriptor pushed 8
+cycles after the one taken therefore waits in the last cycle of the fill.
+Only a chain of stale descriptors, which the queue drops one every two
+cycles, can bring a fresh one two cycles after a take. The bench builds that
+case at the ports. The cycles below count from the rise of ``rst_n`` and
+come from a copy of the bench with probes inside the design, kept outside
+the repository, on the RTL at commit 3123b1b.
 
 - The ``stale`` case is offered at 64 cycles a sample, followed by 10,000
   zero samples so that the slot buffer keeps moving.
-- ``rpt_ready`` is low from the first report word (cycle 1,435,830 after
+- Channel 0 is taken by the idle detector at cycle 1,435,292, and channel 1
+  waits in cycle 1,435,300, the last of the fill. The first step follows at
+  1,435,301.
+- ``rpt_ready`` is low from the first report word (cycle 1,435,831 after
   ``rst_n`` rises) to cycle 2,032,416, beyond the 100-bit-period limit.
 - The 60 early descriptors go stale together at cycle 2,032,591, and the
   queue drops the 54 still waiting up to cycle 2,032,697. The detector ends
   its last early burst at cycle 2,032,681 and is then empty.
 - Channel 5 is taken at cycle 2,032,699, and the next late descriptor waits
-  in cycles 2,032,701 to 2,032,706 while the detector fills. The first step
-  follows at 2,032,707.
+  in cycles 2,032,701 to 2,032,707 while the detector fills. The first step
+  follows at 2,032,708.
 
 Every report that leaves must be one of the case's expected reports, in
 order, with ``rpt_last`` on the ninth word, and held words must hold. After
 the feed ends, the ring must read 9 reports (all four late bursts among
 them), ``queue_stale_count`` 54, ``burst_stale_count`` 1, no overrun or
-queue drop, and ``detect_cycles`` exactly 598,406. That is 2,560 step
-cycles for the 10 bursts stepped and 595,846 cycles in which a descriptor
-waited behind a burst in the trellis, nearly all of them during the stall.
-The figure is the one that the RTL gives at c13b556. We did not derive the
+queue drop, and ``detect_cycles`` exactly 598,405. That is 2,560 step
+cycles for the 10 bursts stepped and 595,845 cycles in which a descriptor
+waited behind a burst in the trellis, all but 10 of them during the stall.
+The figure is the one that the RTL gives at 3123b1b. We did not derive the
 waiting part independently. The probe trace above only confirms where the
-six cycles of the fill lie, and a design that also counts them gives
-598,412.
+seven cycles of the fill lie, and a design that also counts them gives
+598,412. One that counts the cycle at 1,435,300 as well gives 598,413.
 
-The release cycle was chosen by running a copy of the bench with probes
-inside the design (outside the repository) over release cycles 2,030,000
-to 2,032,700 in steps of 10, and in single cycles from 2,032,385 to
-2,032,445. A release anywhere in 2,032,397 to 2,032,435 gives the six
-uncounted cycles. Windows of 20 to 40 cycles repeat about every 260 cycles
-earlier, one burst and one more report apart. The bench therefore depends on the detector's and
-the queue's timing to the cycle. A change of either moves the window and
-the expected figures, and both must then be found again the same way.
+The release cycle was chosen by running the probe copy over release cycles
+2,030,000 to 2,032,700 in steps of 10, and in single cycles from 2,032,385
+to 2,032,445. A release anywhere in 2,032,398 to 2,032,435 gives the seven
+uncounted cycles and the end status above. A release at 2,032,397 gives them
+with a tenth report, because channel 6 is then read before it goes stale.
+From 2,032,436 to 2,032,440 the fresh descriptor arrives later and waits 6
+down to 2 cycles of the fill, and from 2,032,441 on it does not wait in the
+fill. Earlier windows, which the steps of 10 hit two to four times each, end
+every 258 cycles earlier with one more report each, down to one that holds
+2,030,100 and gives 18 reports. The bench therefore depends on the
+detector's and the queue's timing to the cycle. A change of either moves the
+window and the expected figures, and both must then be found again the same
+way.
 
 Sign-off runs this bench as an ``[[extra_bench]]`` (``signoff/maumee_brx.toml``),
 which by sign-off's help counts for the coverage and mutant checks but not at
@@ -295,13 +305,114 @@ bench fails on ``detect_cycles``, and then prints ``DAMAGE REJECTED``.
 ``make signoff`` runs both targets with the other own checks.
 
 =====================  =====================================================
-Target                 Outcome at c13b556
+Target                 Outcome at 3123b1b
 =====================  =====================================================
-``stale-bench``        ``STALE PASS``, 9 reports, ``detect_cycles`` 598,406,
-                       4.2 s of processor time
+``stale-bench``        ``STALE PASS``, 9 reports, ``detect_cycles`` 598,405,
+                       24.9 s of processor time
 ``stale-bench-bad``    passes with ``DAMAGE REJECTED``. The bench fails with
-                       ``detect_cycles is 598412, expected 598406``.
+                       ``detect_cycles is 598412, expected 598405``.
 =====================  =====================================================
+
+Built on the RTL of 595d150, where the fill took 8 cycles, the bench fails
+with ``detect_cycles is 598406, expected 598405``. The one-cycle wait at the
+end of a fill also occurs in the ``workload`` run, once in each slot after
+bursts have been stepped, and each slot still reads ``detect_cycles``
+16,384. The copy with ``in_burst`` held reads 16,385 in both slots and fails
+the limit. Since 3123b1b the main bench therefore rejects that damage too,
+by a single cycle.
+
+Start, fill and window benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three more top-level testbenches and one unit bench check rules that the
+main bench does not reach. Each was written from the rule, runs on the RTL
+alone, and fails on the RTL before commit 3123b1b. Each has a bad target
+that undoes its rule in a copy of the RTL by ``sed`` and passes only when
+the bench then fails.
+
+``tests/bist/maumee_brx_bist_tb.sv`` checks the memory-test start around
+``rst_n``. Every case starts from its own 250 ns ``rst_n`` pulse with no
+traffic, and edge 1 is the first rising edge of ``clk`` after the release.
+``bist_start`` is held through the reset, rises at edge 1, 2 or 3 and stays
+high to edge 12,000, or is a one-cycle pulse at edge 1, 2 or 3. A test must
+start only for a rise at edge 3, and ``bist_done`` must then rise exactly
+10,248 cycles later. Sample acceptance is not visible at the ports, so the
+bench offers a sample at every edge from 990 to 1,050 and reads
+``overrun_count`` through the ring. Samples offered before acceptance are
+ignored, and every later one within 64 cycles of the last accepted one
+counts as an overrun. Where no test runs, the first accepted sample must be
+at edge 1,026.
+
+``tests/prefetch/maumee_brx_prefetch_tb.sv`` feeds the ``prefetch`` case, 64
+clean bursts in one slot whose descriptors are all pushed in one instant
+with start entry 16w + 15. It reads ``detect_cycles`` through the ring
+before the first take and after the last report. The growth must be exactly
+16,384, and all 64 reports must match the model's. Probes inside the design
+(``u_det.step``, ``u_corr.push``) also check that the 256 steps of the first
+burst are consecutive and that the pushes share one instant. The bench is
+therefore not a sign-off bench. ``tests/prefetch/gen_case.py`` writes the
+case from the model and checks the committed files.
+
+``tests/unit/det/tb_det_fetch_start.sv`` drives ``brx_det_fetch`` alone. Its
+read port grants the second request of a burst after 0 to 16 cycles and
+returns each word 1 to 4 cycles after its grant. Starts at 16w + 15, 16w + 14
+and 16w + 0 on an idle unit, with a second descriptor waiting, give 204
+cases. Each burst's 256 samples must come in consecutive cycles with the
+right values, and the first must not come before the second word.
+
+``tests/window/maumee_brx_window_tb.sv`` feeds the ``window`` case, one slot
+marker with 48 bursts starting 24.0 bits after it (sync ending at bit 64)
+and 16 at 12.0 bits. Every report's stamp, offset, quality and bits must
+match the model's. ``model/tests/test_window_end.py`` checks the same rule
+in the model: 32 bursts at 24.0 bits must have the median stamp error of
+bursts at 12.0 and 23.5 bits within one input sample, every descriptor must
+sit at its score peak, and all 256 bits must be right.
+
+========================  ====================================================  ========
+Target                    Outcome at 3123b1b                                    Time
+========================  ====================================================  ========
+``bist-bench``            ``BIST PASS``, all seven cases                        16 s
+``bist-bench-bad``        ``DAMAGE REJECTED``. With ``bist_start_q`` cleared    16 s
+                          in reset, cases 1 to 3 start a test (``bist_done``
+                          at edge 10,251) and take no sample
+``prefetch-bench``        ``PREFETCH PASS``, ``detect_cycles`` grows by         38 s
+                          16,384, first burst 256 steps in 256 cycles
+``prefetch-bench-bad``    ``DAMAGE REJECTED``. With both fill rules undone it   37 s
+                          grows by 16,385 and the first burst takes 257 cycles
+``fetch-start``           ``PASS``, 204 of 204 cases                            8 s
+``fetch-start-bad``       ``DAMAGE REJECTED``. With the two-word first step     8 s
+                          undone, 192 of 204 cases fail
+``window-bench``          ``WINDOW PASS``, 64 of 64 reports, no stamp or bit    35 s
+                          wrong
+``window-bench-bad``      ``DAMAGE REJECTED``. With the window ending at        37 s
+                          d = 5,333, 48 stamps read 5320 against 5341 and 48
+                          reports have wrong bits
+========================  ====================================================  ========
+
+The whole RTL of 595d150 fails each bench the same way: the held cases 1 to
+3, 16,385 cycles, 204 of 204 fetch cases, and 48 of 48 late reports.
+
+The benches leave these weaknesses:
+
+- The ``prefetch`` case passes with either fill rule undone alone. Its
+  second word is never delayed, since a descriptor taken at its push is far
+  from the entry being written. Only the unit bench shows that the two-word
+  first step is needed on its own. No bench shows that the request in the
+  cycle of the grant is needed on its own, because two words of 16 samples
+  cover words arriving every second cycle.
+- The unit bench delays only the second read. A first step that directly
+  follows the last step of another burst is never starved there, so forcing
+  ``follows`` low in ``brx_det_fetch`` passes it.
+- At ``-O2`` Verilator 5.046 printed an error total of 0 for a unit run that
+  had 320 errors. The unit bench is therefore built with ``-fno-life``, and
+  its PASS needs every case counted as passed. The other benches were not
+  examined for this.
+- The window bench's check of all 256 bits rests on its seed, because bits
+  before the score peak are written at the channel's previous timing phase
+  (the known miss of ``test_top``). Wrong payload bits with the old window
+  end are rare, and the seeds were picked so that they occur.
+- Cases 5 and 6 of the memory-test bench pass on the old RTL as well, which
+  also dropped a pulse at edges 1 and 2.
 
 Figures
 -------
@@ -737,6 +848,8 @@ Target                  Runs
 ``stale-bench``         the stale-chain bench on the RTL
 ``stale-bench-bad``     the same on a copy of the RTL in which ``in_burst`` stays
                         set after a burst's first step
+``bist-bench``, ...     the start, fill and window benches above and their bad
+                        targets (``make start-checks`` runs all eight)
 ======================  ============================================================
 
 Scan shift

@@ -35,14 +35,15 @@ module maumee_brx_stale_tb;
   // release of rst_n, 175 cycles before the queue head goes stale. The stale
   // chain is then still being dropped when the detector ends its last early
   // burst, so the first late descriptor is taken by an idle detector and the
-  // second waits through the fill, which detect_cycles must not count.
+  // second waits the last seven cycles of the fill, which detect_cycles must
+  // not count. Releases from 2032398 to 2032435 give the same case.
   localparam longint RELEASE_CYCLE = 2032416;
 
   // END STATUS
   localparam int EXPECT_REPORTS = 9;
   localparam int EXPECT_QUEUE_STALE = 54;
   localparam int EXPECT_BURST_STALE = 1;
-  localparam longint EXPECT_DETECT = 598406;
+  localparam longint EXPECT_DETECT = 598405;
 
   // PORTS
   logic        clk;
