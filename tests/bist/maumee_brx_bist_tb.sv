@@ -166,17 +166,19 @@ module maumee_brx_bist_tb;
 
   // BIST_START DRIVER
   // A rise at edge 0 means a rise while rst_n is low, and a width of 0 holds
-  // bist_start high to the end of the window.
-  task automatic drive_start(input int rise_edge, input int width);
-    if (rise_edge > 0) begin
-      to_edge(rise_edge - 1);
-      bist_start = 1'b1;
+  // bist_start high to the end of the window. The driver is a process of its
+  // own beside the sample probe.
+  int start_edge;
+  int start_width;
+
+  always @(negedge clk) begin
+    if (watch_on && start_edge > 0) begin
+      if (cycle - origin == start_edge - 1)
+        bist_start = 1'b1;
+      if (start_width > 0 && cycle - origin == start_edge + start_width - 1)
+        bist_start = 1'b0;
     end
-    if (width > 0) begin
-      to_edge(rise_edge + width - 1);
-      bist_start = 1'b0;
-    end
-  endtask
+  end
 
   // SAMPLE PROBE
   // A sample is offered at every edge from PROBE_FIRST to PROBE_LAST. The
@@ -213,14 +215,13 @@ module maumee_brx_bist_tb;
     smp_valid = 1'b0;
     repeat (20) @(negedge clk);
 
+    start_edge = rise_edge;
+    start_width = width;
     reset_pulse(rise_edge == 0);
     done_edge = -1;
     done_fell = 1'b0;
     watch_on = 1'b1;
-    fork
-      drive_start(rise_edge, width);
-      probe_samples(first_sample);
-    join
+    probe_samples(first_sample);
     to_edge(WINDOW);
     watch_on = 1'b0;
     bist_start = 1'b0;
