@@ -78,6 +78,12 @@ SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD) build/views build/signoff-full
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory signoff-checks
+
+# The sign-off tool and the own checks alone, on the layout already built.
+.PHONY: signoff-checks
+signoff-checks:
+	rm -rf build/views build/signoff-full
 	status=0; \
 	signoff run signoff/maumee_brx.toml $(SIGNOFF_ARGS) --out build/signoff-full || status=1; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
