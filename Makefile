@@ -17,11 +17,11 @@ PLACED ?= $(RESULTS)/3_place.odb
   check-pins check-pins-bad release-pins
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-check signoff-function ci-place early check-floorplan-bad start-checks
+ci: model-test cases-check signoff-function ci-place early check-floorplan-bad own-benches
 
-.PHONY: start-checks
-start-checks:
-	for target in $(START_CHECKS); do $(MAKE) --no-print-directory $$target || exit 1; done
+.PHONY: own-benches
+own-benches:
+	for target in $(OWN_BENCHES); do $(MAKE) --no-print-directory $$target || exit 1; done
 
 test: ci
 
@@ -349,9 +349,9 @@ stale-bench-bad:
 # with the rule undone and passes only when the bench fails.
 .PHONY: bist-bench bist-bench-bad prefetch-bench prefetch-bench-bad window-bench window-bench-bad \
   fetch-start fetch-start-bad
-START_CHECKS = bist-bench bist-bench-bad prefetch-bench prefetch-bench-bad window-bench window-bench-bad \
+OWN_BENCHES = bist-bench bist-bench-bad prefetch-bench prefetch-bench-bad window-bench window-bench-bad \
   fetch-start fetch-start-bad
-OWN_CHECKS += $(START_CHECKS)
+OWN_CHECKS += $(OWN_BENCHES)
 
 bist-bench:
 	bash scripts/bist_bench.sh
@@ -376,6 +376,19 @@ fetch-start:
 
 fetch-start-bad:
 	bash tests/unit/det/run_fetch_start.sh --break
+
+# RING SEND AFTER RESET
+# The ring unit bench, which also checks that the first configuration send
+# after ring_rst_n comes on the fourth active edge. The bad target runs it
+# with the wait after the reset cut to one edge (mutant draw 110).
+.PHONY: ring-unit ring-unit-bad
+OWN_BENCHES += ring-unit ring-unit-bad
+
+ring-unit:
+	bash tests/unit/ctl/run_ring.sh
+
+ring-unit-bad:
+	bash tests/unit/ctl/run_ring.sh --break
 
 # BANK GATES
 # Every register-bank gate of the synthesized netlist, with the flops behind

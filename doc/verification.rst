@@ -654,7 +654,9 @@ the noise case and runs that case at 65 cycles a sample, so its readings lie
 
 The survivors of both draws and what answers each. Draw 29 was a survivor
 up to d071063 and draw 96 up to fd38cfd. In runs S8, S9, S10 and S12 the survivors
-are 3 and 27 of the full draw and 90, 97 and 99 of the control draw.
+are 3 and 27 of the full draw and 90, 97 and 99 of the control draw. Since
+3123b1b draw 110 survives as well (16 of 20 control mutants caught, against
+the 14 asked for).
 
 ======  ======================================  ==========================================
 Draw    Mutant                                  Answer
@@ -687,6 +689,9 @@ Draw    Mutant                                  Answer
         inverted while the pipeline is held     by ``make mutant-proof`` (queue miter)
 105     ``brx_det``, ``metric_last`` stuck at   caught by the stale-chain bench since
         0 in ``in_burst <= ~metric_last``       c13b556 (``detect_cycles`` 598,412)
+110     ``brx_ring``, ``ring_wait[1]``          caught by the ring unit bench
+        inverted in the wait after              (``make ring-unit-bad``: first send on
+        ``ring_rst_n``                          active edge 3, expected 4)
 ======  ======================================  ==========================================
 
 Draw 2 changes the latency monitor's cycle count only while ``hold`` is
@@ -710,6 +715,18 @@ reloads them in both copies. Draw 97 removes the reset of ``burst_stale``
 alone. The flag is read only together with ``burst_done``, which is reset,
 and it is loaded on every edge after the reset, so it agrees again before
 ``burst_done`` can rise.
+
+Draw 110 lets the ring send its configuration on the third active
+``ring_clk`` edge after ``ring_rst_n`` instead of the fourth. At the ports
+this only moves the time at which a configuration takes effect after a
+reset, by 50 ns earlier or 96 ns later, within every bound that the
+interface states, so no top-level bench can fail it. It breaks the rule of
+the control specification that keeps the send register from being reloaded
+before the reset's minimum length has passed again after release. The ring
+unit bench (``tests/unit/ctl/tb_ring.sv``) checks that rule over 40
+``ring_rst_n`` pulses with and without updates on the first edges, and
+fails on the mutant in all 40 for 20 of 20 seeds. Sign-off counts top-level
+benches only, so the draw stays a survivor in its check.
 
 Draw 29 holds the status request low between toggles, so the request
 pulses while the acknowledge is low and the snapshot is taken again every
@@ -849,7 +866,7 @@ Target                  Runs
 ``stale-bench-bad``     the same on a copy of the RTL in which ``in_burst`` stays
                         set after a burst's first step
 ``bist-bench``, ...     the start, fill and window benches above and their bad
-                        targets (``make start-checks`` runs all eight)
+                        targets (``make own-benches`` runs them with the ring unit bench)
 ======================  ============================================================
 
 Scan shift

@@ -229,6 +229,88 @@ module tb_ring;
     ring_rst_n = 1'b1;
   endtask
 
+  // FIRST SEND AFTER RING RESET
+  // Rising ring_clk edges are numbered from the release of ring_rst_n. Rises 1
+  // and 2 only clock the reset synchronizer. A rise is active when the
+  // synchronized reset was already high before it, so rise 3 is active edge 1.
+  // The ring waits active edges 1 to 3 and must toggle cfg_req on active edge 4.
+  localparam int SEND_EDGE = 4;
+  localparam int WATCH_RISES = 12;
+
+  int first_send_checks = 0;
+  int first_send_errors = 0;
+
+  task automatic first_send(input bit early_updates);
+    logic [WATCH_RISES+1:1] update_rises;    // rises with ring_upd high
+    logic        live;
+    logic        req_before;
+    logic [75:0] shift_before;
+    real         delay;
+    int          active = 0;
+    int          first_active = 0;
+    int          send_edge = 0;
+
+    // Updates on a random set of rises 1 to 6, one of them on active edges 1 to 3.
+    update_rises = '0;
+    if (early_updates)
+      while (update_rises[5:3] == '0)
+        update_rises[6:1] = 6'($urandom);
+
+    ring_write(random_cfg());
+    ring_idle(10);
+    if (!u_ring.compute_up)
+      fail("compute domain is not up before the ring reset");
+
+    // Release at a random phase at least 1 ns away from a rising edge.
+    @(negedge ring_clk);
+    delay = 1.0 + real'($urandom_range(23000)) / 1000.0;
+    if ($urandom_range(1) == 1)
+      delay += 25.0;
+    #(delay);
+    pulse_reset(2, RESET_MIN + RING_PERIOD * real'($urandom_range(2)));
+
+    // The DUT only changes on rising edges, so each rise is judged from the
+    // values before it and at the falling edge after it.
+    ring_cap = 1'b0;
+    ring_upd = update_rises[1];
+    for (int rise = 1; rise <= WATCH_RISES; rise++) begin
+      live         = ring_rst_sync_n;
+      req_before   = u_ring.cfg_req;
+      shift_before = u_ring.ring_value[75:0];
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      if (live) begin
+        active++;
+        if (first_active == 0)
+          first_active = rise;
+        if (ring_upd) begin
+          model_held = shift_before;
+          legal_cfg.push_back(model_held);
+        end
+        if ((send_edge == 0) && (u_ring.cfg_req !== req_before))
+          send_edge = active;
+      end
+      ring_upd = update_rises[rise + 1];
+      ring_si  = 1'($urandom);
+    end
+
+    checks++;
+    first_send_checks++;
+    if (first_active != 3)
+      fail($sformatf("first active ring edge is rise %0d after ring_rst_n, expected 3", first_active));
+    if (send_edge != SEND_EDGE)
+      first_send_errors++;
+    if (send_edge == 0)
+      fail($sformatf("first send after ring_rst_n missing in %0d active edges", active));
+    else if (send_edge != SEND_EDGE)
+      fail($sformatf("first send after ring_rst_n on active edge %0d, expected %0d (updates on rises %b, release %0.1f ns after a falling edge)",
+                     send_edge, SEND_EDGE, update_rises[6:1], delay));
+
+    ring_idle(20);
+    check_copy(early_updates ? "after ring reset with early updates" : "after ring reset without update");
+    ring_read(1'b1);
+  endtask
+
   // RUN
   int          kind;
   real         offset;
@@ -305,6 +387,10 @@ module tb_ring;
       check_copy("after ring reset and first access");
     end
 
+    // first send after ring_rst_n, with and without early updates
+    for (int i = 0; i < 40; i++)
+      first_send(i[0]);
+
     // access in the first cycle after rst_n ends
     for (int i = 0; i < 10; i++) begin
       ring_shift({136'd0, random_cfg()});
@@ -367,7 +453,8 @@ module tb_ring;
       ring_read(1'b1);
     end
 
-    $display("RESULT checks=%0d max_status_age_cycles=%0d errors=%0d", checks, max_age, errors);
+    $display("RESULT checks=%0d max_status_age_cycles=%0d first_send=%0d/%0d errors=%0d",
+             checks, max_age, first_send_errors, first_send_checks, errors);
     if (errors == 0)
       $display("PASS tb_ring");
     else
