@@ -264,8 +264,9 @@ clock-tree-report-bad:
 # or fanout fail or the register arrival spread of clk is wider than
 # BRX_CLOCK_ECO_WINDOW, balances the clock (clock_balance_routed.tcl),
 # repairs those paths and nets, reroutes them and writes 5_route.odb again.
-# The repair finds its targets from the timer. Up to four rounds run, each
+# The repair finds its targets from the timer. Up to six rounds run, each
 # judged on a fresh extraction, and a last extraction reports the result.
+# From the fifth round on the clock balance only takes stages out.
 # Each round writes the clock arrivals that it predicts (clock_eco_N.txt).
 ANTENNA_MARGIN := $(shell sed -n 's/^export BRX_ANTENNA_MARGIN = //p' flow/config.mk)
 CLOCK_ECO_WINDOW := $(shell sed -n 's/^export BRX_CLOCK_ECO_WINDOW = //p' flow/config.mk)
@@ -281,13 +282,14 @@ REPAIR_RUN = RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) \
   openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/repair_routed.tcl
 
 repair-routed:
-	for round in 1 2 3 4 5; do \
+	for round in 1 2 3 4 5 6 7; do \
 	  REPAIR_STEP=extract $(REPAIR_RUN) > $(REPORTS)/repair_extract_$$round.log 2>&1 \
 	    || { tail -20 $(REPORTS)/repair_extract_$$round.log; exit 1; }; \
 	  grep '^REPAIR' $(REPORTS)/repair_extract_$$round.log; \
-	  if [ $$round = 5 ] || ! grep -qx repair $(REPORTS)/repair_routed.txt; then break; fi; \
+	  if [ $$round = 7 ] || ! grep -qx repair $(REPORTS)/repair_routed.txt; then break; fi; \
+	  remove_only=$$([ $$round -ge 5 ] && echo 1 || echo 0); \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_repair_$$round.odb && \
-	  REPAIR_ROUND=$$round REPAIR_STEP=repair $(REPAIR_RUN) > $(REPORTS)/repair_routed_$$round.log 2>&1 \
+	  REPAIR_ROUND=$$round REPAIR_STEP=repair BRX_CLOCK_ECO_REMOVE_ONLY=$$remove_only $(REPAIR_RUN) > $(REPORTS)/repair_routed_$$round.log 2>&1 \
 	    || { tail -20 $(REPORTS)/repair_routed_$$round.log; exit 1; }; \
 	  grep '^REPAIR\|^CLOCK ECO [bpas]' $(REPORTS)/repair_routed_$$round.log; \
 	done

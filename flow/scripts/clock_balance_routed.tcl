@@ -152,6 +152,15 @@ if {![info exists ::env(REPAIR_ROUND)]} {
   set ::env(REPAIR_ROUND) 1
 }
 set eco_limit [expr {$::env(REPAIR_ROUND) >= 3 ? $::env(BRX_CLOCK_ECO_LOCAL) : 0}]
+
+# The last round only takes stages out, of branches of any size. In run S15
+# the delay stages of each round were legalized up to 150 um from the pins
+# that they drive, read up to 0.6 ns against the 0.1 to 0.2 ns planned, and
+# left the memory test's branch 0.9 ns late after round 4.
+set eco_remove_only [expr {[info exists ::env(BRX_CLOCK_ECO_REMOVE_ONLY)] && $::env(BRX_CLOCK_ECO_REMOVE_ONLY)}]
+if {$eco_remove_only} {
+  set eco_limit 0
+}
 proc eco_local {registers} {
   expr {$::eco_limit == 0 || [llength $registers] <= $::eco_limit}
 }
@@ -365,7 +374,7 @@ proc eco_delay_pass {floor high} {
         }
       }
       lappend pending $output
-      if {![eco_local $registers] || [eco_behind_gate $iterm]} continue
+      if {$::eco_remove_only || ![eco_local $registers] || [eco_behind_gate $iterm]} continue
       set target [expr {$floor - $branch_low}]
       if {$target <= $::eco_tolerance} continue
       lassign [eco_delay [list [eco_pin $iterm]] $target [expr {$high - $branch_high}]] reached stages
@@ -387,7 +396,7 @@ proc eco_delay_pass {floor high} {
         set earliest [expr {min($earliest, $arrival)}]
       }
     }
-    if {[llength $early] > 0 && ![eco_behind_gate [sta::sta_to_db_pin [lindex $early 0]]]} {
+    if {!$::eco_remove_only && [llength $early] > 0 && ![eco_behind_gate [sta::sta_to_db_pin [lindex $early 0]]]} {
       set target [expr {$floor - $earliest}]
       if {$target > $::eco_tolerance} {
         lassign [eco_delay $early $target [expr {$high - $latest}]] reached stages
@@ -439,6 +448,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
   lappend short [list [get_property $path_end endpoint] [get_property $path_end slack]]
 }
 set retimed 0
+if {$eco_remove_only} {
+  set short {}
+}
 foreach entry $short {
   lassign $entry endpoint slack
   set inst [[sta::sta_to_db_pin $endpoint] getInst]
