@@ -266,7 +266,10 @@ clock-tree-report-bad:
 # repairs those paths and nets, reroutes them and writes 5_route.odb again.
 # The repair finds its targets from the timer. Up to six rounds run, each
 # judged on a fresh extraction, and a last extraction reports the result.
-# From the fifth round on the clock balance only takes stages out.
+# From the fifth round on the clock balance only takes stages out. If the
+# last extraction still finds slew or capacitance over a limit, a
+# capacitance step upsizes the drivers over their limit, with no other
+# repair, and one more extraction follows.
 # Each round writes the clock arrivals that it predicts (clock_eco_N.txt).
 ANTENNA_MARGIN := $(shell sed -n 's/^export BRX_ANTENNA_MARGIN = //p' flow/config.mk)
 CLOCK_ECO_WINDOW := $(shell sed -n 's/^export BRX_CLOCK_ECO_WINDOW = //p' flow/config.mk)
@@ -293,6 +296,16 @@ repair-routed:
 	    || { tail -20 $(REPORTS)/repair_routed_$$round.log; exit 1; }; \
 	  grep '^REPAIR\|^CLOCK ECO [bpas]' $(REPORTS)/repair_routed_$$round.log; \
 	done
+	last=$$(ls -t $(REPORTS)/repair_extract_*.log | head -1); \
+	if grep -q '^REPAIR .* slew and capacitance [1-9]' $$last; then \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_capacitance.odb && \
+	  REPAIR_STEP=capacitance $(REPAIR_RUN) > $(REPORTS)/repair_capacitance.log 2>&1 \
+	    || { tail -20 $(REPORTS)/repair_capacitance.log; exit 1; }; \
+	  grep '^REPAIR' $(REPORTS)/repair_capacitance.log; \
+	  REPAIR_STEP=extract $(REPAIR_RUN) > $(REPORTS)/repair_extract_capacitance.log 2>&1 \
+	    || { tail -20 $(REPORTS)/repair_extract_capacitance.log; exit 1; }; \
+	  grep '^REPAIR' $(REPORTS)/repair_extract_capacitance.log; \
+	fi
 
 # OWN CHECKS
 # The scan simulation takes the final database once it exists.

@@ -28,10 +28,12 @@
 #    BRX_CLOCK_ECO_SETUP ns of setup slack gets stages of its own, as far as
 #    the paths that it launches and the window's end of step 2 allow.
 #
-# New cells stand beside the pin that they drive, so their nets are short and
-# the timer's figures here hold after legalization and routing. The stages
-# are sg13g2_buf_2 (about 0.1 ns at slow) and sg13g2_dlygate4sd1_1 (about
-# 0.2 ns), and each is measured by the timer as it is added.
+# New cells are placed beside the pin that they drive. The stages are
+# sg13g2_buf_2 (about 0.1 ns at slow) and sg13g2_dlygate4sd1_1 (about
+# 0.2 ns), and each is measured by the timer as it is added. Legalization,
+# with every unchanged cell locked, can still move a stage far from its pin
+# (up to 150 um in run S15, which then read 0.49 ns for a planned 0.1), so
+# the timer's figures here do not always hold after routing.
 
 set eco_window $::env(BRX_CLOCK_ECO_WINDOW)
 set eco_slew $::env(BRX_CLOCK_ECO_SLEW)

@@ -87,18 +87,35 @@ source $::env(FLOW_DIR)/scripts/fastroute.tcl
 source $::env(FLOW_DIR)/scripts/global_route_layers.tcl
 global_route -start_incremental
 
-# CLOCK BALANCE ON THE EXTRACTED WIRES
-source $::env(FLOW_DIR)/scripts/clock_balance_routed.tcl
+# The capacitance step after the last round changes only the drivers that
+# the extraction finds over their limit, with no clock balance or timing
+# repair: in run T19 the rounds' repair_design no longer saw
+# u_corr.slot_addr[17] at 313.6 fF against 300 fF, which sign-off failed.
+set eco_reroute {}
+if {$step eq "repair"} {
+  # CLOCK BALANCE ON THE EXTRACTED WIRES
+  source $::env(FLOW_DIR)/scripts/clock_balance_routed.tcl
 
-# Slew and capacitance margins are 5%, not the placement margins, because
-# the parasitics here are extracted. Buffers that the larger margins would add
-# to nets within their limits only slow paths down.
-repair_design -slew_margin 5 -cap_margin 5
-# Setup is repaired to the margin that the clock balance also works to,
-# for the sign-off goal of +0.2 ns at slow.
-repair_timing -setup -setup_margin $::env(BRX_CLOCK_ECO_SETUP) -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-repair_design -slew_margin 5 -cap_margin 5
+  # Slew and capacitance margins are 5%, not the placement margins, because
+  # the parasitics here are extracted. Buffers that the larger margins would add
+  # to nets within their limits only slow paths down.
+  repair_design -slew_margin 5 -cap_margin 5
+  # Setup is repaired to the margin that the clock balance also works to,
+  # for the sign-off goal of +0.2 ns at slow.
+  repair_timing -setup -setup_margin $::env(BRX_CLOCK_ECO_SETUP) -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  repair_design -slew_margin 5 -cap_margin 5
+}
+
+# The timer's reports print instance names with plain brackets, which the
+# database holds escaped (u_corr.slot_addr\[17\]$_DFFE_PN_).
+proc report_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
 
 # DRIVERS STILL OVER THEIR CAPACITANCE LIMIT
 # A driver whose net keeps its extracted parasitics can stay over its limit
@@ -112,7 +129,7 @@ set upsized {}
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name pin]} continue
   if {$name in $upsized} continue
-  set inst [$block findInst $name]
+  set inst [report_inst $block $name]
   if {$inst eq "NULL" || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family strength]} continue
   foreach stronger {2 4 8 16} {
     if {$stronger <= $strength} continue
@@ -126,63 +143,65 @@ foreach line [split $report "\n"] {
   }
 }
 
-# CLOCK GATE ENABLES SHORT OF SETUP
-# In run S10 the enable of u_cg_det came out at +0.183 ns at slow after
-# repair_timing (ring_wptr through the queue's fill compare to the GATE
-# pin), with an sg13g2_or4_1 taking 0.55 ns: the routed clock balance clocks
-# the launching registers later, while a gate high in the tree keeps its
-# early clock. Each cell of size 1 on a path to a clock gate's GATE pin
-# with less than BRX_CLOCK_ECO_SETUP ns of slack takes the next size of its
-# family.
-set gate_pins {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-    lappend gate_pins [get_pins [$inst getName]/GATE]
-  }
-}
-set gate_upsized {}
-if {[llength $gate_pins] > 0} {
-  foreach path_end [find_timing_paths -path_delay max -to $gate_pins -group_path_count 20 -endpoint_path_count 1 \
-    -slack_max $::env(BRX_CLOCK_ECO_SETUP)] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      if {$inst eq "NULL" || [$inst getName] in $gate_upsized} continue
-      if {![regexp {^(sg13g2_\w+_)1$} [[$inst getMaster] getName] -> family]} continue
-      if {[[$inst getMaster] isSequential]} continue
-      set master [[ord::get_db] findMaster ${family}2]
-      if {$master eq "NULL"} continue
-      $inst swapMaster $master
-      lappend gate_upsized [$inst getName]
+if {$step eq "repair"} {
+  # CLOCK GATE ENABLES SHORT OF SETUP
+  # In run S10 the enable of u_cg_det came out at +0.183 ns at slow after
+  # repair_timing (ring_wptr through the queue's fill compare to the GATE
+  # pin), with an sg13g2_or4_1 taking 0.55 ns: the routed clock balance clocks
+  # the launching registers later, while a gate high in the tree keeps its
+  # early clock. Each cell of size 1 on a path to a clock gate's GATE pin
+  # with less than BRX_CLOCK_ECO_SETUP ns of slack takes the next size of its
+  # family.
+  set gate_pins {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      lappend gate_pins [get_pins [$inst getName]/GATE]
     }
   }
-}
-puts "REPAIR [llength $gate_upsized] cells upsized on clock gate enables short of setup"
+  set gate_upsized {}
+  if {[llength $gate_pins] > 0} {
+    foreach path_end [find_timing_paths -path_delay max -to $gate_pins -group_path_count 20 -endpoint_path_count 1 \
+      -slack_max $::env(BRX_CLOCK_ECO_SETUP)] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {$inst eq "NULL" || [$inst getName] in $gate_upsized} continue
+        if {![regexp {^(sg13g2_\w+_)1$} [[$inst getMaster] getName] -> family]} continue
+        if {[[$inst getMaster] isSequential]} continue
+        set master [[ord::get_db] findMaster ${family}2]
+        if {$master eq "NULL"} continue
+        $inst swapMaster $master
+        lappend gate_upsized [$inst getName]
+      }
+    }
+  }
+  puts "REPAIR [llength $gate_upsized] cells upsized on clock gate enables short of setup"
 
-# LOADS STILL OVER THEIR SLEW LIMIT
-# repair_design left one SRAM pin 0.016 ns over its limit through three
-# rounds in run S10 (u_slot1's A_BIST_WEN, at the far end of 800 um of wire
-# from an sg13g2_buf_8). Each load pin of a signal net that is still over
-# its limit gets an sg13g2_buf_4 beside it, which takes the long wire's slow
-# edge at its own input, whose limit is four times higher.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set report [sta::redirect_string_end]
-set buffered {}
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name pin]} continue
-  if {"$name/$pin" in $buffered} continue
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-  if {[[$iterm getNet] getSigType] ne "SIGNAL" || [regexp {^(clk|clock)} [[$iterm getNet] getName]]} continue
-  lassign [$iterm getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $name/$pin]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_buf -net_name slew_net
-  puts "REPAIR $name/$pin buffered for its slew"
-  lappend buffered "$name/$pin"
+  # LOADS STILL OVER THEIR SLEW LIMIT
+  # repair_design left one SRAM pin 0.016 ns over its limit through three
+  # rounds in run S10 (u_slot1's A_BIST_WEN, at the far end of 800 um of wire
+  # from an sg13g2_buf_8). Each load pin of a signal net that is still over
+  # its limit gets an sg13g2_buf_4 beside it, which takes the long wire's slow
+  # edge at its own input, whose limit is four times higher.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set buffered {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name pin]} continue
+    if {"$name/$pin" in $buffered} continue
+    set inst [report_inst $block $name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "SIGNAL" || [regexp {^(clk|clock)} [[$iterm getNet] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $name/$pin]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_buf -net_name slew_net
+    puts "REPAIR $name/$pin buffered for its slew"
+    lappend buffered "$name/$pin"
+  }
 }
 
 # LEGALIZE
