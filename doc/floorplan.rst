@@ -378,8 +378,16 @@ out again, and the window is 0.22 ns, 0.13 ns inside the limit: in S10's
 third and fourth rounds routing moved the spread out by 0.08 ns against the
 prediction.
 
-Up to four rounds run, each on a fresh extraction, and a fifth extraction
-reports the result. The third and fourth rounds change only branches of up to
+Up to six rounds run, each on a fresh extraction, and a seventh extraction
+reports the result. The fifth and sixth rounds add no clock stage. They
+only take stages of earlier rounds out of branches that arrive late, of any
+size, and repair timing as the other rounds do. In run S15 the stages of the
+first four rounds were legalized up to 150 um from the pins that they
+drive, with every unchanged cell locked, and read up to 0.6 ns against the
+0.1 to 0.2 ns planned. Each round then delayed the rest of the tree to meet
+them, and the memory test's branch ended 0.9 ns late. The two rounds that
+only take stages out came within 0.06 ns of their predictions and left a
+spread of 0.429 ns (run T19). The third and fourth rounds change only branches of up to
 ``BRX_CLOCK_ECO_LOCAL`` (64) registers: a stage added or removed above a
 larger branch changes a trunk net, whose new wire moved whole subtrees by up
 to 0.1 ns against the prediction. Each round writes the arrivals that it predicts

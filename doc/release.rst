@@ -17,7 +17,10 @@ every port is placed from release 1.1's pin placement and ``make
 check-pins`` compares the layout with it. The first full run with those
 pins, S14, did not converge in the routed clock balance and was stopped
 (spread 1.129 ns after two rounds, see ``runs/s13_s14_release_pins.rst``).
-The release run has not been made.
+Main also holds the repair of three RTL defects (commit 3123b1b). Their
+layout, S15's flow with the later rounds of commits 582b97f and 4739c94
+(``runs/s15_t19_defect_repairs.rst``), leaves the register spread at
+0.429 ns against 0.35 ns. The release run has not been made.
 
 ===================================  ===========  ===========  ===========  ===========
 Figure                               Target       S12          S10          S6 (1.1)
@@ -55,6 +58,14 @@ Changes on main since release 1.1:
   balance stages that overrun taken out again (commit 13e8d69).
 - Pins: every port placed from release 1.1's pin placement
   (``flow/pins.tcl``, commit 354fdfe).
+- Defect repairs (commit 3123b1b): the memory-test start ignores
+  ``bist_start`` while ``rst_n`` is low and at the first two edges after it
+  rises; an idle detector steps once two words are buffered, and a read
+  request may rise in the cycle of the grant; the sync window ends at
+  d = 5,354. Each has a testbench of its own.
+- Routed repair: from the fifth round on the clock balance only takes
+  stages out (commit 582b97f), and a capacitance step follows the last
+  round (commit 4739c94).
 - Checks: ``make gate-banks``, the stale-chain testbench that catches
   control mutant 105, power and setup goals in the sign-off configuration,
   ``make check-pins`` and the tree report's check that its walk reaches

@@ -48,6 +48,9 @@ S14    354fdfe   routed repair   -0.380    n/a        -0.414   0         n/a    
 T15    trial     global route    n/a       n/a        n/a      GRT-0116  n/a    on S14's placement
 T16    trial     routed repair   +0.047    n/a        +0.036   0         n/a    on S14's placement
 T17    67a2a7a   global route    n/a       n/a        n/a      0         n/a    on S14's placement
+S15    35b6b0d   sign-off        -0.333    -6.481     -0.350   0         n/a    stopped, balance diverged
+T18    trial     routed repair   n/a       n/a        n/a      n/a       n/a    stopped, on S15's database
+T19    582b97f   sign-off        SETUP19   TNS19      HOLD19   0         DRC19  AREA19
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -92,7 +95,14 @@ S14's placement with the taps sized again after legalization: T15 failed
 global routing after its hold repair, and T16 (slew pass after each balance
 pass) ended its routed repair with the spread at 0.272 ns, giving the
 repair stage's own figures. T17 repeated the tree and global routing on
-S14's placement with the fanout split of 648761a as well.
+S14's placement with the fanout split of 648761a as well. S15, a clean
+clone of 35b6b0d (the three defect repairs of 3123b1b), gives sign-off's
+slack figures at fbd2ec5 (same ``rtl/`` and ``flow/``); its routed clock
+balance diverged over four rounds and sign-off was stopped after the slack
+class. T18 tried looser legalization in S15's routed repair and was
+stopped in its first round. T19 ran the fifth and sixth rounds of 582b97f's
+routed repair on S15's database after round 4, which is that commit's full
+run, then the finish stage, and gives sign-off's figures at 05b6cda.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
@@ -104,4 +114,4 @@ Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`s8_signoff` (with S7), :doc:`k1_routed_clock_balance`,
 :doc:`s9_signoff`, :doc:`k7_k8_routed_balance_rounds`,
 :doc:`s10_s12_signoff` (with S11), :doc:`s13_s14_release_pins` (with T15,
-T16 and T17).
+T16 and T17), :doc:`s15_t19_defect_repairs` (with T18).
