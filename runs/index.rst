@@ -50,7 +50,8 @@ T16    trial     routed repair   +0.047    n/a        +0.036   0         n/a    
 T17    67a2a7a   global route    n/a       n/a        n/a      0         n/a    on S14's placement
 S15    35b6b0d   sign-off        -0.333    -6.481     -0.350   0         n/a    stopped, balance diverged
 T18    trial     routed repair   n/a       n/a        n/a      n/a       n/a    stopped, on S15's database
-T19    582b97f   sign-off        SETUP19   TNS19      HOLD19   0         DRC19  AREA19
+T19    582b97f   sign-off        +0.24     0.00       +0.03    0         n/a    stopped in DRC
+T20    4739c94   sign-off        +0.236    0.00       +0.029   0         n/a    1,803,413, 59%
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -102,7 +103,10 @@ balance diverged over four rounds and sign-off was stopped after the slack
 class. T18 tried looser legalization in S15's routed repair and was
 stopped in its first round. T19 ran the fifth and sixth rounds of 582b97f's
 routed repair on S15's database after round 4, which is that commit's full
-run, then the finish stage, and gives sign-off's figures at 05b6cda.
+run, then the finish stage, and gives the flow's last extraction (its
+sign-off at 05b6cda was stopped in DRC). T20 added the capacitance step of
+4739c94 on T19's database, which a full run of that commit would not repeat
+exactly, and gives sign-off's figures at 44920b3.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,

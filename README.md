@@ -18,27 +18,19 @@ the same build ended in `SIGNOFF PASS` too
 ([runs/s5_s6_signoff.rst](runs/s5_s6_signoff.rst)). Release 1.1 stays
 buildable from its commit, as does release 1.0 (commit fd38cfd, run S1).
 
-Release 1.2, a power recovery by register-bank clock gating and a leaner
-clock tree, is under way on main and is **not signed off**. Run S12, one
-`make signoff` from a clean clone of commit 13e8d69, met every numeric
-target of release 1.2 ([runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst)):
-power 35.1 mW in total against 47 and 14.8 mW in the clock group against 17,
-the register arrival spread of `clk` at slow at 0.350 ns against 0.35 ns,
-setup at slow +0.278 ns against the goal of +0.2 ns, and every sign-off
-class. But the pin placer had moved 85 of the 97 ports away from their
-release 1.1 places, which release 1.2 must keep (71 in S8 and S9, 85 in
-S10), so none of those layouts can be released. Since commit 354fdfe every
-port is placed from release 1.1's pin placement (`flow/pins.tcl`) and
-checked by `make check-pins`. The first full run with those pins, S14 at
-commit 354fdfe, did not converge in the routed clock balance (spread
-1.129 ns after two rounds) and was stopped
-([runs/s13_s14_release_pins.rst](runs/s13_s14_release_pins.rst)). The
-spread and a fanout pin that a trial found are listed in
-`signoff/pending`, and the release run has not been made. Main's RTL is release 1.2's: the register-bank gates entered at
-commit bd83cce for the plan change of release 1.2, and the report counter
-was split at commit 1f3b789 for S9's setup report, as the RTL freeze rule
-allows. The figures of this README come from runs S6 (release 1.1), S10,
-S12 and S14 and trials T16 and T17, as each table and paragraph says.
+Main holds the release 1.2 work, a power recovery by register-bank clock
+gating and a leaner clock tree, and the repair of three RTL defects
+(commit 3123b1b, section Defect repairs). Main is **not signed off**. Its
+layout is trial T20: run S15's flow from a clean clone of commit 35b6b0d
+up to the fourth round of the routed repair, then the fifth and sixth
+rounds of commit 582b97f, which take clock stages out only, the
+capacitance step of commit 4739c94, and the finish stage
+([runs/s15_t19_defect_repairs.rst](runs/s15_t19_defect_repairs.rst)).
+Its sign-off had passed every class it had reached (slack, electrical, clocks, routing, equivalence, crossings, coverage and more: setup +0.236 ns at slow, hold +0.029 ns at fast) when this was written, and was still running mutants, gate-level simulation, DRC, LVS, power and IR drop, with no own check started, so there is no verdict for T20. The register arrival spread of `clk` is 0.432 ns in the
+routed repair's last extraction, against release 1.2's 0.35 ns, and stands
+in `signoff/pending`. Release 1.2 itself has not been made. The figures of
+this README come from runs S6 (release 1.1), S10, S12, S14, S15 and trials
+T16, T17, T19 and T20, as each table and paragraph says.
 
 ## Targets and results
 
@@ -103,6 +95,27 @@ sign-off figures; its stage figures are in
 | Mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 26 of 30, 16 of 20 |
 | Ports at their release 1.1 places (`make check-pins`) | 97 of 97 | **12 of 97** | **12 of 97** | 97 of 97 |
 
+## Defect repairs
+
+Commit 3123b1b repairs three defects of the RTL, each shown by a test that
+fails on the RTL before it (commit 595d150) and passes on it. Each test has
+a bad target that undoes its repair in a copy of the RTL and passes only
+when the test fails ([doc/verification.rst](doc/verification.rst), section
+Start, fill and window benches). `make ci` runs all of them.
+
+| Defect | Repair | Test |
+| --- | --- | --- |
+| A `bist_start` held high through `rst_n`, or rising at the first or second edge after it, started a memory test | `bist_start` is sampled without reset, and the rise flag is held clear by the synchronized reset (Interface, Memory test) | `make bist-bench`, also a sign-off bench: no test for the held case and edges 1 and 2, samples from edge 1,026, `bist_done` 10,248 cycles after edge 3 |
+| An idle detector starved for one cycle after a first word of one sample, so 64 bursts counted 16,385 detector cycles | a read request may rise in the cycle of the grant, and a burst that starts an idle detector steps once two words are buffered (Detector, Slot-buffer reads) | `make prefetch-bench` (16,384 for 64 bursts at entry 16w + 15), `make fetch-start` (the fetch unit with grant waits of 0 to 16 cycles) |
+| A sync ending at bit 64 was stamped and sampled a quarter bit early | the window ends at d = 5,354 in the RTL and the model (Correlator, Markers and window) | `model/tests/test_window_end.py`, `make window-bench` |
+
+The stale-chain bench's expected figures were found again for the new fill
+(`detect_cycles` 598,405). The comments of both shift constraints now say
+that `scan_en` opens the clock gates and `test_mode` hands the resets to
+their ports. Control mutant 110, which survived the new draw, is caught by
+the ring unit bench (`make ring-unit-bad`), but sign-off counts top-level
+benches only, so it stays a survivor there.
+
 ## Status
 
 Signed off: release 1.1, commit 79ecd9e, run S6 and the release run on
@@ -114,9 +127,12 @@ bf204ba) and S6 confirmed in full runs
 ([runs/t4_capacitance.rst](runs/t4_capacitance.rst),
 [runs/s5_s6_signoff.rst](runs/s5_s6_signoff.rst)). The RTL was frozen at
 the content of commit 29f1c7b. Since then an RTL change needs a reason from
-a report, a review finding or a failing test, named in its commit. The only
-such change so far is the register-bank gating of release 1.2 (commit
-bd83cce, for the plan change and design-review findings DR11 to DR14).
+a report, a review finding or a failing test, named in its commit. Such
+changes so far are the register-bank gating of release 1.2 (commit bd83cce,
+for the plan change and design-review findings DR11 to DR14), the split
+report counter (commit 1f3b789, for S9's setup report) and the three
+defect repairs of commit 3123b1b, each with the test that failed before it
+(below).
 
 Release 1.2, done on main and shown in runs S8, S9, S10 and S12 (the same
 in all unless stated):
@@ -182,6 +198,11 @@ in all unless stated):
   placement, and `make check-pins` on the final layout (and in CI on the
   placed design), which fails S8 to S12 and passes S6, with
   `check-pins-bad` rejecting a pin moved by one track.
+- The routed repair's fifth and sixth rounds only take clock stages out
+  (commit 582b97f), after S15's balance diverged, and a capacitance step
+  follows the last round (commit 4739c94). The repair's lookup of a driver
+  or load by the timer's name now finds names with a bus index, which it
+  had never found before.
 - The tree report's walk passes the routed balance's delay cells and fails
   if it misses a register that the timer clocks (commit ead41ac). The
   final tree reports of S9 to S12 had left out the 41 gates and 2,208
@@ -191,39 +212,26 @@ in all unless stated):
 Release 1.2, open:
 
 - The clock spread with the pins at their release 1.1 places. S14 read
-  1.372 ns after detailed routing, and the routed balance predicted
-  0.274 ns and 0.258 ns for its first two rounds but extracted 1.106 ns and
-  1.129 ns. Balance taps and repeaters of `sg13g2_buf_2` to `sg13g2_buf_8`,
-  planned for segments of up to 400 um, were left by legalization driving
-  about 600 um across the middle SRAMs, and read up to 1.1 ns of slew once
-  routed. The routed balance then delayed the rest of the tree by up to
-  0.7 ns to meet them. Trials on S14's placement size the taps again after
-  legalization ([runs/s13_s14_release_pins.rst](runs/s13_s14_release_pins.rst)).
-  T16, with the slew pass after each balance pass, read 0.583 ns after the
-  tree (S14: 0.702 ns), 0.868 ns after detailed routing, 0.272 ns after
-  the routed repair's four rounds and 0.286 ns in the final clock report,
-  within the limit; commit f659564 makes its tree step the flow's. Sign-off
-  on T16, with only the parasitics, slack, clocks and electrical classes,
-  passed setup (+0.271 ns at slow), hold (+0.036 ns) and the clocks class,
-  and failed one fanout pin of the tree builder's (16 of 8 at
-  `clkbuf_0_u_ring.cfg_copy_clk`, in S14's tree too). Commit 648761a splits
-  such nets after the tree. T17 ran both changes through global routing on
-  S14's placement: no clock net over 8 loads, the same estimated spread as
-  T16 (0.583 ns) and no overflow, but 168 hold buffers reported at global
-  routing (T16: 1). No full run of either commit has been made.
-  Before, the spread was missed by S8 (1.171 ns), K1 to K6 (best
-  0.418 ns), S9 (0.410 ns) and S10 (0.356 ns), and met by S12 (0.350 ns)
-  with the pins elsewhere.
-- The release run: one `make signoff SIGNOFF_ARGS=--record` from a clean
-  checkout of main (the flow of commits f659564 and 648761a, in its first
-  full run) with `signoff/pending` emptied first,
-  started early in a session on 8 threads, then `signoff run
-  signoff/maumee_brx.toml --release` on its build, the run record,
-  `runs/signoff.csv` and the integration tables. Its first attempt, S13 at
-  commit 50d33f2, was stopped during routing when the pins were found
-  moved.
-- Hold at fast is +0.0035 ns in S12 (`latency_min[1]` to
-  `status_snap[121]`), inside the limit with little room.
+  1.372 ns after detailed routing and did not converge in the routed
+  balance (1.106 and 1.129 ns after two rounds). Trial T16 on S14's
+  placement reached 0.286 ns in the final clock report with the slew pass
+  after each balance pass (commit f659564). S15, the first full run with
+  that tree step and the fanout split of 648761a, read 0.641 ns after the
+  tree and 0.968 ns after detailed routing, and its routed balance diverged
+  (1.629, 0.662, 0.680 and 0.863 ns after rounds 1 to 4): its delay stages
+  were legalized up to 150 um from the pins that they drive and read up to
+  0.6 ns against the 0.1 to 0.2 ns planned. The rounds that only take
+  stages out (commit 582b97f) brought T19 to 0.429 ns, against 0.35 ns.
+  Trial T18, which let legalization move neighbours of new cells, cut the
+  largest displacement from 151 to 77 um but tripled the nets to route
+  again, and was stopped. The next step is to keep the balance's stages
+  where they were planned (room made for them, or a stage that moves far
+  taken out again before routing).
+- The release run of 1.2, `make views` re-measured in
+  [doc/integration.rst](doc/integration.rst) and `runs/signoff.csv` for
+  release 1.2 wait for a layout that passes.
+- Hold at fast is +0.029 ns in T20 (+0.0035 ns in S12), inside the limit
+  with little room.
 - `make views` passed in S9 and S10 (S10: the chip-level model check within
   0.020 ns at slow, typ and fast), but
   [doc/integration.rst](doc/integration.rst) keeps release 1.1's tables
@@ -232,8 +240,6 @@ Release 1.2, open:
   S9, 90.4 s in S8) against 40 s, because every gate is a derived clock in simulation.
   Sign-off passes the bench with a note, and gate-level simulation took
   2,220 s in S9 (909 s in S6).
-- The release run and `runs/signoff.csv` for release 1.2 wait for a
-  candidate that passes; `runs/signoff.csv` is still release 1.1's (S6).
 
 Closed, release 1.1:
 
@@ -318,7 +324,8 @@ is the test command. It runs the model's tests, checks the committed cases
 against the model, runs `signoff` on the function checks (lock, design,
 bench, coverage, mutants), takes the flow through placement with its
 checks, runs `signoff --early` on the placed database and shows that the
-floorplan check rejects a damaged layout.
+floorplan check rejects a damaged layout, and runs the own benches
+(`make own-benches`) with their bad targets.
 
     make signoff
 
@@ -330,5 +337,8 @@ checks and views 13), with the last checks of S5 beside its flow, and 1.7
 hours in S5 alone. S8 took 2.0 hours, S9 with three rounds of the routed
 clock balance 2.3 hours. It runs outside CI. `make views` writes the hand-off views into `build/views`, and
 `signoff run signoff/maumee_brx.toml --release` judges a finished build
-against the release bars. `make bench` runs the five testbench runs alone,
-and `make stale-bench` the stale-chain testbench.
+against the release bars. `make signoff-checks` runs the sign-off and the
+own checks alone on a layout already built. `make bench` runs the five
+testbench runs alone, `make stale-bench` the stale-chain testbench, and
+`make own-benches` the memory-test start, detector fill, window end and
+ring benches with their bad targets, which `make ci` also runs.
