@@ -176,12 +176,15 @@ had passed these classes when this record was written, with nothing open:
     PASS  clocks       16 of 16 items passed, 390 s
     PASS  routing      6 of 6 items passed, 876 s
 
-Size, placement, antenna, parasitics, corners, constrained, exceptions and
-sdc passed too. From sign-off's timing reports: setup +0.236 ns at slow
-and hold +0.029 ns at fast in ``func``, hold +0.029 ns at fast in
-``shift``. Mutants, gate-level simulation, DRC, LVS, power and IR drop were
-still running, and no own check had started, so T20 has no verdict here and
-its power figures are not known. The final clock report, which the own
+Size, placement, antenna, parasitics, corners, constrained, exceptions,
+sdc, power (2,227 s), LVS (2,330 s), macros, IR drop, rtl and mutants
+(28 of 30, 16 of 20 control, survivors 3, 27, 90, 97, 99 and 110) passed
+too. From sign-off's timing reports: setup +0.236 ns at slow and hold
++0.029 ns at fast in ``func``, hold +0.029 ns at fast in ``shift``.
+Gate-level simulation and DRC were still running, the goals and record
+checks had not been reached, and no own check had started, so T20 has no
+verdict here, and the power figures, which sign-off writes with its
+verdict, are not known. The final clock report, which the own
 checks run, is expected to fail the spread (0.432 ns in the flow's last
 extraction).
 
