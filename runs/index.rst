@@ -51,7 +51,7 @@ T17    67a2a7a   global route    n/a       n/a        n/a      0         n/a    
 S15    35b6b0d   sign-off        -0.333    -6.481     -0.350   0         n/a    stopped, balance diverged
 T18    trial     routed repair   n/a       n/a        n/a      n/a       n/a    stopped, on S15's database
 T19    582b97f   sign-off        +0.24     0.00       +0.03    0         n/a    stopped in DRC
-T20    4739c94   sign-off        +0.236    0.00       +0.029   0         n/a    1,803,413, 59%
+T20    4739c94   sign-off        +0.236    0.00       +0.029   0         0      1,803,413, 59%
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate

@@ -26,7 +26,7 @@ up to the fourth round of the routed repair, then the fifth and sixth
 rounds of commit 582b97f, which take clock stages out only, the
 capacitance step of commit 4739c94, and the finish stage
 ([runs/s15_t19_defect_repairs.rst](runs/s15_t19_defect_repairs.rst)).
-Its sign-off had passed every class it had reached when this was written, LVS, IR drop, power and mutants among them, with setup +0.236 ns at slow and hold +0.029 ns at fast, and was still running gate-level simulation and DRC, with no own check started, so there is no verdict for T20. The register arrival spread of `clk` is 0.432 ns in the
+Its sign-off (`make signoff-checks` at commit 44920b3) ended in `SIGNOFF FAIL` on one goal only: the clock group draws 25.35 mW against release 1.2's 17 mW (total 45.83 mW against 47), because the diverging balance rounds of S15 added stages all over the tree. Every other class passed, with setup +0.236 ns at slow, hold +0.029 ns at fast, DRC and LVS clean. Its own checks were still running when this was written. The register arrival spread of `clk` is 0.432 ns in the
 routed repair's last extraction, against release 1.2's 0.35 ns, and stands
 in `signoff/pending`. Release 1.2 itself has not been made. The figures of
 this README come from runs S6 (release 1.1), S10, S12, S14, S15 and trials
@@ -227,9 +227,11 @@ Release 1.2, open:
   again, and was stopped. The next step is to keep the balance's stages
   where they were planned (room made for them, or a stage that moves far
   taken out again before routing).
-- A complete sign-off of T20, with its own checks and `make views`, and a
-  full run of main's flow: T20 is not identical to one, because the fixed
-  name lookup of 4739c94 would also act in rounds 1 to 4.
+- The clock power goal: 25.35 mW in T20 against 17 mW (S12: 14.76 mW),
+  in `signoff/pending`.
+- T20's own checks and `make views`, and a full run of main's flow: T20 is
+  not identical to one, because the fixed name lookup of 4739c94 would also
+  act in rounds 1 to 4.
 - The release run of 1.2, `make views` re-measured in
   [doc/integration.rst](doc/integration.rst) and `runs/signoff.csv` for
   release 1.2 wait for a layout that passes.
