@@ -276,9 +276,10 @@ CLOCK_ECO_WINDOW := $(shell sed -n 's/^export BRX_CLOCK_ECO_WINDOW = //p' flow/c
 CLOCK_ECO_SLEW := $(shell sed -n 's/^export BRX_CLOCK_ECO_SLEW = //p' flow/config.mk)
 CLOCK_ECO_SETUP := $(shell sed -n 's/^export BRX_CLOCK_ECO_SETUP = //p' flow/config.mk)
 CLOCK_ECO_LOCAL := $(shell sed -n 's/^export BRX_CLOCK_ECO_LOCAL = //p' flow/config.mk)
+CLOCK_ECO_MOVE := $(shell sed -n 's/^export BRX_CLOCK_ECO_MOVE = //p' flow/config.mk)
 REPAIR_RUN = RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) \
   BRX_ANTENNA_MARGIN=$(ANTENNA_MARGIN) BRX_CLOCK_ECO_WINDOW=$(CLOCK_ECO_WINDOW) BRX_CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) \
-  BRX_CLOCK_ECO_SETUP=$(CLOCK_ECO_SETUP) BRX_CLOCK_ECO_LOCAL=$(CLOCK_ECO_LOCAL) \
+  BRX_CLOCK_ECO_SETUP=$(CLOCK_ECO_SETUP) BRX_CLOCK_ECO_LOCAL=$(CLOCK_ECO_LOCAL) BRX_CLOCK_ECO_MOVE=$(CLOCK_ECO_MOVE) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
   FLOW_DIR=$(CURDIR)/flow BRX_SDC=$(CURDIR)/flow/constraints/maumee_brx.sdc \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \

@@ -65,14 +65,19 @@ export BRX_PINS = $(FLOW_DIR)/pins.tcl
 # CLOCK TREE
 # Leaves are clustered by 8 because the kit limits every output, on clock
 # nets too, to a fanout of 8. The trunk gets a buffer every 200 um. The
-# leaves are driven by sg13g2_buf_4 and only the root by sg13g2_buf_16, and
-# no dummy loads are added, because the clock network is most of the power.
+# leaves are driven by sg13g2_buf_4, and no dummy loads are added, because
+# the clock network is most of the power. The tree builder uses its root
+# buffer at the root of every gated subtree and for its delay buffers too:
+# with sg13g2_buf_8 there in place of sg13g2_buf_16, the tree stage on run
+# S15's placement (trial T21A) gave an estimated clock group of 14.8 mW
+# against 21.4 mW, and a register spread of 0.495 ns against 0.641 ns at
+# slow.
 # The tree builder balances the gated branches against the register tree
 # itself. Without that (-no_insertion_delay) the gates behind u_cg_det and
 # u_cg_fmt arrived up to 1.8 ns late with no earlier net in their branch.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 200 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+  -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export BRX_SDC = $(FLOW_DIR)/constraints/maumee_brx.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
@@ -101,6 +106,10 @@ export BRX_CLOCK_ECO_SETUP = 0.25
 # Largest branch (registers) that the third round of the routed clock
 # balance changes
 export BRX_CLOCK_ECO_LOCAL = 64
+# Furthest (um) that legalization may move a stage of the routed clock
+# balance from its planned place beside the pin that it drives; a stage
+# moved further is taken out again
+export BRX_CLOCK_ECO_MOVE = 20
 
 # TIMING REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl

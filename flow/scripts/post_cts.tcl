@@ -384,6 +384,48 @@ proc tap_segments {length} {
   expr {max(1, int(ceil($length / $::env(BRX_CLOCK_TAP_SEGMENT))))}
 }
 
+# Clock buffers that drive nothing. A leaf or gate that a later balance pass
+# hangs elsewhere leaves its earlier tap and repeaters without a load, and
+# the tree builder leaves some of its delay buffers so. On run T20's final
+# layout 153 such buffers (59 sg13g2_buf_16, 56 sg13g2_buf_8) drew 1.63 mW of
+# the clock group's 25.35 mW, and in trial T21A (the tree stage on run
+# S15's placement with sg13g2_buf_8 as the root buffer) 145 of them drew an
+# estimated 1.25 mW. Each is taken out with its output net, until none is left.
+# This runs once, after the balance and the port register taps: taken out
+# between the balance passes (trial T21E), they changed which leaves the
+# later passes moved, and the tree ended with more taps and 15.3 mW.
+proc remove_dead_clock_buffers {} {
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      if {$input eq "NULL" || [clock_port_of $input] eq ""} continue
+      if {$output ne "NULL" && ([input_loads $output] > 0 || [llength [$output getBTerms]] > 0)} continue
+      lappend dead [list $inst $output]
+    }
+    if {[llength $dead] == 0} break
+    foreach entry $dead {
+      lassign $entry inst output
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          $iterm disconnect
+        }
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+  puts "Clock buffers without a load removed: $removed"
+  return $removed
+}
+
 proc balance_clock {kind window} {
   lassign [clk_register_mean] mean spread
 
@@ -812,6 +854,7 @@ foreach entry $moved {
 }
 
 detailed_placement
+remove_dead_clock_buffers
 estimate_parasitics -placement
 
 # TAP SLEW

@@ -220,10 +220,44 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+set planned [dict create]
+foreach inst $changed {
+  if {[string match clock_eco_buf* [$inst getName]]} {
+    dict set planned [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# A clock balance stage that legalization moved further than
+# BRX_CLOCK_ECO_MOVE um from its planned place, beside the pin that it
+# drives, is taken out again. In run S15 such stages stood up to 150 um from
+# their pins and read up to 0.6 ns for a planned 0.1 to 0.2 ns, so that each
+# round of the balance missed its prediction and the rounds diverged. The
+# branch of a stage taken out stays early by that stage, and the next round
+# may delay it again. In trial T22 (S15's routed database) the first round
+# took out 145 of 335 stages and the spread went from 0.968 to 0.989 ns,
+# where S15's own first round had gone to 1.629 ns.
+set undone 0
+set kept {}
+set limit [expr {$::env(BRX_CLOCK_ECO_MOVE) * [$block getDbUnitsPerMicron]}]
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $planned $name]} {
+    lassign [dict get $planned $name] planned_x planned_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $planned_x) + abs($y - $planned_y) > $limit} {
+      eco_undo_stage [[$inst findITerm X] getNet]
+      incr undone
+      continue
+    }
+  }
+  lappend kept $inst
+}
+set changed $kept
+puts "REPAIR $undone clock balance stages moved further than $::env(BRX_CLOCK_ECO_MOVE) um by legalization taken out"
 check_placement -verbose
 puts "REPAIR [llength $changed] cells added or resized"
 
