@@ -266,7 +266,9 @@ clock-tree-report-bad:
 # repairs those paths and nets, reroutes them and writes 5_route.odb again.
 # The repair finds its targets from the timer. Up to six rounds run, each
 # judged on a fresh extraction, and a last extraction reports the result.
-# From the fifth round on the clock balance only takes stages out. If the
+# From the fifth round on the clock balance only takes stages out, and in
+# every round a balance stage that legalization moves further than
+# BRX_CLOCK_ECO_MOVE um from its planned place is taken out again. If the
 # last extraction still finds slew or capacitance over a limit, a
 # capacitance step upsizes the drivers over their limit, with no other
 # repair, and one more extraction follows.
