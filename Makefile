@@ -267,8 +267,9 @@ clock-tree-report-bad:
 # The repair finds its targets from the timer. Up to six rounds run, each
 # judged on a fresh extraction, and a last extraction reports the result.
 # From the fifth round on the clock balance only takes stages out, and in
-# every round a balance stage that legalization moves further than
-# BRX_CLOCK_ECO_MOVE um from its planned place is taken out again. If the
+# every round a chain of balance stages that legalization moves so far that
+# its clock path grows by over twice BRX_CLOCK_ECO_MOVE um is taken out
+# again. If the
 # last extraction still finds slew or capacitance over a limit, a
 # capacitance step upsizes the drivers over their limit, with no other
 # repair, and one more extraction follows.

@@ -106,10 +106,10 @@ export BRX_CLOCK_ECO_SETUP = 0.25
 # Largest branch (registers) that the third round of the routed clock
 # balance changes
 export BRX_CLOCK_ECO_LOCAL = 64
-# Furthest (um) that legalization may move a stage of the routed clock
-# balance from its planned place beside the pin that it drives; a stage
-# moved further is taken out again
-export BRX_CLOCK_ECO_MOVE = 20
+# Half the detour (um) by which the legalized stages of a routed clock
+# balance chain may lengthen its clock path; a chain that goes further is
+# taken out again (repair_routed.tcl)
+export BRX_CLOCK_ECO_MOVE = 80
 
 # TIMING REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl

@@ -33,8 +33,8 @@
 # 0.2 ns), and each is measured by the timer as it is added. Legalization,
 # with every unchanged cell locked, can still move a stage far from its pin
 # (up to 150 um in run S15, which then read 0.49 ns for a planned 0.1), so
-# repair_routed.tcl takes out again every stage that legalization moved
-# further than BRX_CLOCK_ECO_MOVE um.
+# repair_routed.tcl takes out again every chain of stages whose legalized
+# places lengthen its clock path by over twice BRX_CLOCK_ECO_MOVE um.
 
 set eco_window $::env(BRX_CLOCK_ECO_WINDOW)
 set eco_slew $::env(BRX_CLOCK_ECO_SLEW)

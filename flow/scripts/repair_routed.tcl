@@ -231,33 +231,101 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# A clock balance stage that legalization moved further than
-# BRX_CLOCK_ECO_MOVE um from its planned place, beside the pin that it
-# drives, is taken out again. In run S15 such stages stood up to 150 um from
-# their pins and read up to 0.6 ns for a planned 0.1 to 0.2 ns, so that each
-# round of the balance missed its prediction and the rounds diverged. The
-# branch of a stage taken out stays early by that stage, and the next round
-# may delay it again. In trial T22 (S15's routed database) the first round
-# took out 145 of 335 stages and the spread went from 0.968 to 0.989 ns,
-# where S15's own first round had gone to 1.629 ns.
+# A chain of new clock balance stages whose legalized places lengthen the
+# clock path from the chain's driver to its loads by more than twice
+# BRX_CLOCK_ECO_MOVE um is taken out again. In run S15 single stages stood
+# up to 150 um from their pins and read up to 0.6 ns for a planned 0.1 to
+# 0.2 ns. A stage moved along the path, towards its driver, adds no wire and
+# is kept. The limit takes out only such gross detours: in trial T22 (S15's
+# routed database), where every stage moved over 20 um from its planned
+# place was taken out, the rounds took out 145 of 335, 125 of 181 and 152
+# stages and the spread stayed at 0.968, 0.989 and 0.986 ns, and in trial
+# T23, where every chain lengthened by over 40 um was taken out (65 of 176
+# chains, 171 stages), the first round left 1.077 ns. The branch of a chain
+# taken out stays early, and the next round may delay it again.
+proc stage_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc stage_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+set dbu [$block getDbUnitsPerMicron]
+set limit [expr {2 * $::env(BRX_CLOCK_ECO_MOVE) * $dbu}]
 set undone 0
-set kept {}
-set limit [expr {$::env(BRX_CLOCK_ECO_MOVE) * [$block getDbUnitsPerMicron]}]
+set chains 0
+set detours [dict create]
+set remove {}
 foreach inst $changed {
   set name [$inst getName]
-  if {[dict exists $planned $name]} {
-    lassign [dict get $planned $name] planned_x planned_y
-    lassign [$inst getLocation] x y
-    if {abs($x - $planned_x) + abs($y - $planned_y) > $limit} {
-      eco_undo_stage [[$inst findITerm X] getNet]
-      incr undone
-      continue
+  if {![dict exists $planned $name]} continue
+  # The head of a chain: a new stage whose driver is not a new stage
+  set input_net [[$inst findITerm A] getNet]
+  set driver ""
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
     }
   }
-  lappend kept $inst
+  if {$driver eq "" || [dict exists $planned [[$driver getInst] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set point [list $driver_x $driver_y]
+  set path 0
+  set chain {}
+  set stage $inst
+  while {1} {
+    lappend chain $stage
+    set centre [stage_centre $stage]
+    set path [expr {$path + [stage_distance $point $centre]}]
+    set point $centre
+    set loads {}
+    foreach iterm [[[$stage findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [dict exists $planned [[[lindex $loads 0] getInst] getName]]} {
+      set stage [[lindex $loads 0] getInst]
+      continue
+    }
+    break
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set end [list [expr {$sum_x / max(1, [llength $loads])}] [expr {$sum_y / max(1, [llength $loads])}]]
+  set path [expr {$path + [stage_distance $point $end]}]
+  set detour [expr {double($path - [stage_distance [list $driver_x $driver_y] $end]) / $dbu}]
+  foreach bin {10 20 40 80 160 1e9} {
+    if {$detour <= $bin} {
+      dict incr detours $bin
+      break
+    }
+  }
+  incr chains
+  if {$detour * $dbu > $limit} {
+    lappend remove {*}$chain
+  }
+}
+foreach stage $remove {
+  eco_undo_stage [[$stage findITerm X] getNet]
+  incr undone
+}
+set kept {}
+foreach inst $changed {
+  if {$inst ni $remove} {
+    lappend kept $inst
+  }
 }
 set changed $kept
-puts "REPAIR $undone clock balance stages moved further than $::env(BRX_CLOCK_ECO_MOVE) um by legalization taken out"
+dict for {bin count} $detours {
+  puts "REPAIR clock balance chains lengthening their path by up to $bin um: $count"
+}
+puts "REPAIR $undone clock balance stages in chains lengthening their path by over [expr {2 * $::env(BRX_CLOCK_ECO_MOVE)}] um taken out, of $chains chains"
 check_placement -verbose
 puts "REPAIR [llength $changed] cells added or resized"
 

@@ -1,0 +1,112 @@
+S16: the clock group brought back under its goal
+================================================
+
+Trial T20's sign-off failed one goal only: the clock group drew 25.35 mW
+on the workload at typical, against release 1.2's 17 mW
+(``runs/s15_t19_defect_repairs.rst``). This record finds where that power
+went, tries the tree stage again on run S15's placement (trials T21A to
+T21F), tries the routed clock balance again on S15's routed database
+(trials T22 and T23), and then lays the block out again from a clean clone
+(run S16).
+
+Where T20's clock power went
+----------------------------
+
+Sign-off's instance powers (``power/instances.tsv`` of T20's sign-off),
+grouped by the name that each step gives its cells. "Without a load" are
+clock buffers whose output drives nothing, directly or through other such
+buffers; they are counted there and not in their own group.
+
+=========================================  ======  ========
+Cells                                      Count   mW
+=========================================  ======  ========
+Routed balance stages (``clock_eco_buf``)  1,511   4.48
+Balance taps (``clock_balance_tap``)       416     5.28
+Tap repeaters (``clock_tap_repeater``)     168     3.18
+Tree builder's leaf buffers                628     4.53
+Tree builder's inner buffers               1,168   2.76
+Tree builder's delay buffers               139     2.82
+Without a load                             151     1.61
+Gates, SRAM taps, sink buffers and others  601     0.64
+Total                                              25.30
+=========================================  ======  ========
+
+The same estimate made outside sign-off (OpenSTA ``report_power`` at
+typical, sign-off's typical SPEF and its workload activity on T20's final
+database) gave 25.35 mW for the clock group, sign-off's figure. On S15's
+tree stage (``4_cts.odb``, placement parasitics, the same activity) it
+gave 21.40 mW, so the tree stage itself was already 4.4 mW over the goal
+before the routed balance added its stages.
+
+The tree builder makes every delay buffer and the root of every gated
+subtree of its root buffer, ``sg13g2_buf_16``, whose internal power at the
+clock's full rate is about 15 uW against 7.5 uW for ``sg13g2_buf_8``. The
+151 buffers without a load are taps and repeaters that a later balance
+pass left behind when it hung their leaf or gate elsewhere, and delay
+buffers that the tree builder left so.
+
+T21: the tree stage on S15's placement
+---------------------------------------
+
+Each trial copied S15's ``3_place.odb`` (identical to S16's), ran the
+flow's tree stage (``do-cts`` with ``pre_cts.tcl`` and ``post_cts.tcl``)
+at 4 threads, then ``make clock-report`` and the power estimate above with
+placement parasitics. The activity is sign-off's workload activity of T20
+with the entries of the flow's own clock cells left out, since their
+numbered names belong to other cells in another tree; those cells take the
+activity propagated from the clock and the gates. T21D, the unchanged
+flow, gave the same tree, spread and power as S15.
+
+======  ==============================================  ========  ========  ========  ========
+Trial   Tree stage                                      Clock     Spread    Setup     Hold
+                                                        (mW)      (ns)      (ns)      (ns)
+======  ==============================================  ========  ========  ========  ========
+T21D    commit 716d3df (as S15)                         21.40     0.641     -0.323    +0.040
+T21A    root buffer ``sg13g2_buf_8``                    14.55     0.495     -0.172    +0.042
+T21B    as A, slew pass at 0.15 ns in place of 0.1      13.22     0.712     -0.358    +0.047
+T21C    as B, tap segments of 250 um in place of 400    11.98     0.916     -0.335    +0.047
+T21E    as A, loadless buffers taken out after each     15.34     0.564     -0.206    +0.049
+        balance pass
+T21F    as A, loadless buffers taken out once, after    13.13     0.534     -0.123    +0.050
+        the balance (commit 776792c)
+======  ==============================================  ========  ========  ========  ========
+
+Spread is the register arrival spread of ``clk`` at slow from the clock
+report; setup and hold are the tree stage's own worst slacks after its
+repair, at slow, with ``scan_en`` and ``test_mode`` free.
+
+- The root buffer is the largest lever: 6.9 mW less, and a smaller spread.
+- A weaker slew target (B) or shorter tap segments (C) save power but
+  widen the spread, which the routed balance then has to close with
+  stages of its own. Neither was kept.
+- Taking the loadless buffers out between the balance passes (E) changed
+  which leaves the later passes moved: 251 leaves were hung on taps
+  against 157, and the taps cost more than the buffers saved. Taken out
+  once, after the balance (F), the tree is A's less 145 buffers.
+
+T22 and T23: the routed balance on S15's routed database
+-------------------------------------------------------
+
+Both trials copied S15's routed database before its first repair round
+(``5_route_before_repair_1.odb``) and ran ``make repair-routed`` at
+8 threads with S15's tree.
+
+T22 (commit 776792c) took out again every new balance stage that
+legalization had moved more than 20 um from its planned place:
+
+=====  ==========  ======================  ==============
+Round  Extracted   Stages added, taken     S15, same round
+       spread      out
+=====  ==========  ======================  ==============
+(a)    0.968 ns    n/a                     0.968 ns
+1      0.989 ns    335, 145                1.629 ns
+2      0.986 ns    181, 125                0.662 ns
+3      stopped     n/a, 152                0.680 ns
+=====  ==========  ======================  ==============
+
+(a) The extraction before the first round.
+
+The rounds no longer diverged, but most of the planned delay never
+reached the layout, and the earliest registers stayed where they were
+(4.14 ns before round 1, 4.17 ns before round 2). T22 was stopped in its
+third round.
