@@ -226,10 +226,15 @@ Most of the block's power is in the clock network, so the tree is built for
 load rather than for drive. The tree builder clusters the leaves by eight,
 because the kit's fanout limit of 8 holds on clock nets too, and drives
 each cluster with a ``sg13g2_buf_4``. Inside the tree it chooses among
-``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``, only the root is a
-``sg13g2_buf_16``, the trunk gets a buffer every 200 um, and no dummy loads
-are added. Release 1.1 let the builder choose freely, and it used
-``sg13g2_buf_16`` at every level with 536 dummy loads (run B1).
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``, its root buffer is
+a ``sg13g2_buf_8``, the trunk gets a buffer every 200 um, and no dummy
+loads are added. The builder uses its root buffer at the root of every
+gated subtree and for every delay buffer too. With ``sg13g2_buf_16`` there,
+the tree stage on run S15's placement drew an estimated 21.4 mW in the
+clock group, against 14.6 mW with ``sg13g2_buf_8``, and spread by 0.641 ns
+against 0.495 ns at slow (trials T21D and T21A,
+``runs/s16_clock_power.rst``). Release 1.1 let the builder choose freely,
+and it used ``sg13g2_buf_16`` at every level with 536 dummy loads (run B1).
 
 About a hundred register-bank gates hang below the clock. The tree builder
 treats each gate as a sink with the delay of its own subtree and delays the
@@ -294,6 +299,13 @@ it place the gates and finish the balance:
 - A port register that arrives more than 0.2 ns after the register mean is
   hung on an earlier net of its own branch, 0.35 to 0.65 ns before the mean,
   through a buffer at the register and one at the tap, as in release 1.1.
+- Then every clock buffer that drives nothing, directly or through other
+  such buffers, is taken out: taps and repeaters that a later balance pass
+  left when it hung their leaf or gate elsewhere, and delay buffers that
+  the builder left so. In trial T21F they were 145 buffers, and the tree
+  drew an estimated 13.1 mW against trial T21A's 14.6 mW. Taken out between the balance passes instead (trial
+  T21E), they changed which leaves the later passes moved, and the tree
+  drew more.
 - The reset pins that ``rst_n`` and ``ring_rst_n`` reach through buffers
   alone (both stages of each reset synchronizer) get an
   ``sg13g2_dlygate4sd3_1`` ahead of them. In scan shift the resets are timed
@@ -387,7 +399,13 @@ drive, with every unchanged cell locked, and read up to 0.6 ns against the
 0.1 to 0.2 ns planned. Each round then delayed the rest of the tree to meet
 them, and the memory test's branch ended 0.9 ns late. The two rounds that
 only take stages out came within 0.06 ns of their predictions and left a
-spread of 0.429 ns (run T19). The third and fourth rounds change only branches of up to
+spread of 0.429 ns (run T19). Since commit 10bc8ff a chain of new stages
+whose legalized places lengthen its clock path, from the chain's driver
+through each stage to its loads, by more than twice
+``BRX_CLOCK_ECO_MOVE`` (80 um) is taken out again right after
+legalization. A tighter rule took out most of what the balance needed:
+stages that cannot be placed beside their pins stand in crowded bins, and
+their branches stayed early (trials T22 and T23). The third and fourth rounds change only branches of up to
 ``BRX_CLOCK_ECO_LOCAL`` (64) registers: a stage added or removed above a
 larger branch changes a trunk net, whose new wire moved whole subtrees by up
 to 0.1 ns against the prediction. Each round writes the arrivals that it predicts

@@ -69,7 +69,7 @@ export BRX_PINS = $(FLOW_DIR)/pins.tcl
 # the clock network is most of the power. The tree builder uses its root
 # buffer at the root of every gated subtree and for its delay buffers too:
 # with sg13g2_buf_8 there in place of sg13g2_buf_16, the tree stage on run
-# S15's placement (trial T21A) gave an estimated clock group of 14.8 mW
+# S15's placement (trial T21A) gave an estimated clock group of 14.6 mW
 # against 21.4 mW, and a register spread of 0.495 ns against 0.641 ns at
 # slow.
 # The tree builder balances the gated branches against the register tree

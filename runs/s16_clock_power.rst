@@ -110,3 +110,19 @@ The rounds no longer diverged, but most of the planned delay never
 reached the layout, and the earliest registers stayed where they were
 (4.14 ns before round 1, 4.17 ns before round 2). T22 was stopped in its
 third round.
+
+T23 (the working tree after commit 95f9199) took out again every chain of
+new stages whose legalized places lengthened its clock path, from the
+chain's driver through each stage to the centroid of its loads, by more
+than 40 um. Of the first round's 176 chains, 50 grew by up to 10 um, 22 by
+10 to 20, 39 by 20 to 40, 33 by 40 to 80, 19 by 80 to 160 and 13 by more;
+the 65 over 40 um held 171 of the 335 stages, and the round left a spread
+of 1.077 ns (earliest register 4.11 ns, latest 5.19 ns) and a hold miss of
+-0.591 ns in the stage's own figures. T23 was stopped in its second round.
+
+A stage that cannot be placed beside its pin is the stage that its branch
+needs, so taking it out leaves the branch early. About one 40 um bin in
+ten of S15's routed core is over 90% full (standard cells, fillers aside),
+and the registers that the balance delays lie in such bins. Commit 10bc8ff
+therefore takes out only the gross detours, chains whose path grows by over
+160 um, the kind that S15 showed.
