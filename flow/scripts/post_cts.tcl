@@ -388,9 +388,10 @@ proc tap_segments {length} {
 # hangs elsewhere leaves its earlier tap and repeaters without a load, and
 # the tree builder leaves some of its delay buffers so. On run T20's final
 # layout 153 such buffers (59 sg13g2_buf_16, 56 sg13g2_buf_8) drew 1.63 mW of
-# the clock group's 25.35 mW, and in trial T21A (the tree stage on run
-# S15's placement with sg13g2_buf_8 as the root buffer) 145 of them drew an
-# estimated 1.25 mW. Each is taken out with its output net, until none is left.
+# the clock group's 25.35 mW, and on the tree stage of run S15's placement
+# with sg13g2_buf_8 as the root buffer, taking out 145 of them took the
+# estimated clock group from 14.6 mW (trial T21A) to 13.1 mW (trial T21F).
+# Each is taken out with its output net, until none is left.
 # This runs once, after the balance and the port register taps: taken out
 # between the balance passes (trial T21E), they changed which leaves the
 # later passes moved, and the tree ended with more taps and 15.3 mW.
