@@ -110,6 +110,11 @@ export BRX_CLOCK_ECO_LOCAL = 64
 # balance chain may lengthen its clock path; a chain that goes further is
 # taken out again (repair_routed.tcl)
 export BRX_CLOCK_ECO_MOVE = 80
+# Longest net (um, terminal box half-perimeter) on which the routed clock
+# balance adds a stage, and the rounds in which it may add stages; later
+# rounds only take stages out
+export BRX_CLOCK_ECO_REACH = 100
+export BRX_CLOCK_ECO_ADD_ROUNDS = 4
 
 # TIMING REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl

@@ -193,6 +193,16 @@ proc eco_behind_gate {iterm} {
 # Returns the delay reached and the number of stages.
 proc eco_delay {pins target limit} {
   set reference [lindex $pins 0]
+  # No stage goes on a net that spans more than BRX_CLOCK_ECO_REACH um:
+  # the net is routed again from its driver to the stage, and in run S16's
+  # first round a stage ahead of a tap repeater, at the end of 462 um of
+  # tap wire, took the path from the tap through it from about 0.1 ns to
+  # 0.91 ns and left the registers behind it 0.9 ns late. The branches
+  # below such a net are delayed instead.
+  set box [[[sta::sta_to_db_pin $reference] getNet] getTermBBox]
+  if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] > $::env(BRX_CLOCK_ECO_REACH) * $::eco_dbu} {
+    return [list 0.0 0]
+  }
   set start [eco_arrival $reference]
   set sum_x 0
   set sum_y 0
