@@ -126,3 +126,42 @@ ten of S15's routed core is over 90% full (standard cells, fillers aside),
 and the registers that the balance delays lie in such bins. Commit 10bc8ff
 therefore takes out only the gross detours, chains whose path grows by over
 160 um, the kind that S15 showed.
+
+S16: one run from a clean clone
+-------------------------------
+
+Run S16 started ``make signoff SIGNOFF_ARGS=--record`` at 8 threads, with
+an empty ``HOME`` and a cleared environment, from a clean clone of commit
+776792c. Its placement came out identical to S15's (same ``3_place.odb``),
+and its tree stage identical to trial T21F: estimated clock group 13.13 mW,
+register spread 0.534 ns at slow after the tree. Detailed routing ended
+with no violation after 59 minutes of the run. The run was stopped when
+its routed repair began, because trials T22 and T23 had shown that
+commit's rule for displaced stages to stall, and the routed repair was
+then run on copies of S16's routed database (``5_route.odb``) from later
+commits. Before the first round the extraction read setup +0.122 ns and
+hold -0.224 ns (the stage's own figures, both corners loaded, ``scan_en``
+and ``test_mode`` free) and a spread of 1.037 ns (registers 3.893 to
+4.930 ns at slow, median 4.307 ns).
+
+======  =======  =========================================  ==========================
+Copy    Commit   Routed repair                              After round 1
+======  =======  =========================================  ==========================
+S16a    10bc8ff  no chain taken out                         spread 1.117 ns, setup
+                                                            -0.313 ns, hold -0.728 ns
+S16b    10bc8ff  chains lengthened by over 160 um taken     spread 1.149 ns, setup
+                 out (14 stages of 304)                     -0.857 ns, hold -0.317 ns
+======  =======  =========================================  ==========================
+
+Round 1 delayed 183 branches with 304 stages and predicted a spread of
+0.259 ns (registers 4.692 to 4.951 ns). In S16a the earliest register came
+out at 4.734 ns, as predicted, but the latest at 5.852 ns: 16 registers of
+``u_corr`` behind ``clkbuf_leaf_169_clk_regs``, whose path passes a balance
+tap (``clock_balance_tap26539``, ``sg13g2_buf_16``) and 462 um of tap wire
+to a repeater. The round had put a stage (``clock_eco_buf28314``,
+``sg13g2_buf_2``) at the repeater's input, at the far end of that wire, and
+the path from the tap's output through the stage read 0.91 ns. The wire
+is routed again from the tap to the stage. Commit 5ecf829 adds no stage on
+a net whose terminals span more than 100 um (``BRX_CLOCK_ECO_REACH``) and
+delays the branches below it instead. Both copies were stopped in their
+second round.
