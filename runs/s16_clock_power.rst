@@ -155,7 +155,7 @@ S16b    10bc8ff  chains lengthened by over 160 um taken     spread 1.149 ns, set
 
 Round 1 delayed 183 branches with 304 stages and predicted a spread of
 0.259 ns (registers 4.692 to 4.951 ns). In S16a the earliest register came
-out at 4.734 ns, as predicted, but the latest at 5.852 ns: 16 registers of
+out at 4.734 ns, as predicted, but the latest at 5.852 ns: the registers of
 ``u_corr`` behind ``clkbuf_leaf_169_clk_regs``, whose path passes a balance
 tap (``clock_balance_tap26539``, ``sg13g2_buf_16``) and 462 um of tap wire
 to a repeater. The round had put a stage (``clock_eco_buf28314``,
