@@ -264,8 +264,11 @@ clock-tree-report-bad:
 # or fanout fail or the register arrival spread of clk is wider than
 # BRX_CLOCK_ECO_WINDOW, balances the clock (clock_balance_routed.tcl),
 # repairs those paths and nets, reroutes them and writes 5_route.odb again.
-# The repair finds its targets from the timer. Up to six rounds run, each
-# judged on a fresh extraction, and a last extraction reports the result.
+# The repair finds its targets from the timer. Up to BRX_REPAIR_ROUNDS
+# rounds run, each judged on a fresh extraction, and a last extraction
+# reports the result. A port register clocked over BRX_PORT_CLOCK_LATE ns
+# after the register mean gets a repeater on a long single-load clock net
+# of its path.
 # After the first BRX_CLOCK_ECO_ADD_ROUNDS rounds the clock balance only
 # takes stages out, and in
 # every round a chain of balance stages that legalization moves so far that
@@ -283,21 +286,24 @@ CLOCK_ECO_LOCAL := $(shell sed -n 's/^export BRX_CLOCK_ECO_LOCAL = //p' flow/con
 CLOCK_ECO_MOVE := $(shell sed -n 's/^export BRX_CLOCK_ECO_MOVE = //p' flow/config.mk)
 CLOCK_ECO_REACH := $(shell sed -n 's/^export BRX_CLOCK_ECO_REACH = //p' flow/config.mk)
 CLOCK_ECO_ADD_ROUNDS := $(shell sed -n 's/^export BRX_CLOCK_ECO_ADD_ROUNDS = //p' flow/config.mk)
+REPAIR_ROUNDS := $(shell sed -n 's/^export BRX_REPAIR_ROUNDS = //p' flow/config.mk)
+PORT_CLOCK_LATE := $(shell sed -n 's/^export BRX_PORT_CLOCK_LATE = //p' flow/config.mk)
+CLOCK_TAP_SEGMENT := $(shell sed -n 's/^export BRX_CLOCK_TAP_SEGMENT = //p' flow/config.mk)
 REPAIR_RUN = RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) \
   BRX_ANTENNA_MARGIN=$(ANTENNA_MARGIN) BRX_CLOCK_ECO_WINDOW=$(CLOCK_ECO_WINDOW) BRX_CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) \
   BRX_CLOCK_ECO_SETUP=$(CLOCK_ECO_SETUP) BRX_CLOCK_ECO_LOCAL=$(CLOCK_ECO_LOCAL) BRX_CLOCK_ECO_MOVE=$(CLOCK_ECO_MOVE) \
-  BRX_CLOCK_ECO_REACH=$(CLOCK_ECO_REACH) \
+  BRX_CLOCK_ECO_REACH=$(CLOCK_ECO_REACH) BRX_PORT_CLOCK_LATE=$(PORT_CLOCK_LATE) BRX_CLOCK_TAP_SEGMENT=$(CLOCK_TAP_SEGMENT) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
   FLOW_DIR=$(CURDIR)/flow BRX_SDC=$(CURDIR)/flow/constraints/maumee_brx.sdc \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
   openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/repair_routed.tcl
 
 repair-routed:
-	for round in 1 2 3 4 5 6 7; do \
+	for round in $$(seq 1 $$(($(REPAIR_ROUNDS) + 1))); do \
 	  REPAIR_STEP=extract $(REPAIR_RUN) > $(REPORTS)/repair_extract_$$round.log 2>&1 \
 	    || { tail -20 $(REPORTS)/repair_extract_$$round.log; exit 1; }; \
 	  grep '^REPAIR' $(REPORTS)/repair_extract_$$round.log; \
-	  if [ $$round = 7 ] || ! grep -qx repair $(REPORTS)/repair_routed.txt; then break; fi; \
+	  if [ $$round -gt $(REPAIR_ROUNDS) ] || ! grep -qx repair $(REPORTS)/repair_routed.txt; then break; fi; \
 	  remove_only=$$([ $$round -gt $(CLOCK_ECO_ADD_ROUNDS) ] && echo 1 || echo 0); \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_repair_$$round.odb && \
 	  REPAIR_ROUND=$$round REPAIR_STEP=repair BRX_CLOCK_ECO_REMOVE_ONLY=$$remove_only $(REPAIR_RUN) > $(REPORTS)/repair_routed_$$round.log 2>&1 \

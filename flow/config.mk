@@ -114,7 +114,12 @@ export BRX_CLOCK_ECO_MOVE = 80
 # balance adds a stage, and the rounds in which it may add stages; later
 # rounds only take stages out
 export BRX_CLOCK_ECO_REACH = 100
-export BRX_CLOCK_ECO_ADD_ROUNDS = 4
+export BRX_CLOCK_ECO_ADD_ROUNDS = 0
+# Rounds of the routed repair, and how late (ns, slow) after the register
+# mean a port register may be clocked before a long single-load clock net
+# of its path gets a repeater (sign-off allows 0.5 ns)
+export BRX_REPAIR_ROUNDS = 2
+export BRX_PORT_CLOCK_LATE = 0.35
 
 # TIMING REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl

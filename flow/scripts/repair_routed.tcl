@@ -96,6 +96,90 @@ if {$step eq "repair"} {
   # CLOCK BALANCE ON THE EXTRACTED WIRES
   source $::env(FLOW_DIR)/scripts/clock_balance_routed.tcl
 
+  # PORT REGISTERS BEHIND LONG CLOCK WIRES
+  # Sign-off holds the registers on port paths within 0.5 ns of the register
+  # mean. A port register clocked more than BRX_PORT_CLOCK_LATE ns after the
+  # mean (slow) gets a repeater at the middle of the first net on its clock
+  # path, from the register up, that has a single load and spans more than
+  # BRX_CLOCK_TAP_SEGMENT um. In run S16, with no stage added by the
+  # balance, u_mbist.bist_fail[6] came out 0.53 ns after the mean behind
+  # clknet_3_6__leaf_clk_bist, 620 um of wire from an sg13g2_buf_16 to one
+  # sink buffer, which took 0.61 ns.
+  # Registers whose data pin an input port reaches, or whose output reaches
+  # an output port, through buffers alone; the clock, scan and reset ports
+  # aside, since sign-off holds scan_en and test_mode constant in func and
+  # the resets reach only their synchronizers.
+  set port_registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[regexp {^(clk|ring_clk|scan_.*|test_mode|rst_n|ring_rst_n)$} [$bterm getName]]} continue
+    set down [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$down ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+          if {[[$iterm getMTerm] getName] in {D Q}} {
+            lappend port_registers $inst
+          }
+        } elseif {[string match sg13g2_buf_* [$master getName]]} {
+          lappend pending [[$inst findITerm [expr {$down ? "X" : "A"}]] getNet]
+        }
+      }
+    }
+  }
+  set arrivals {}
+  set register_arrival [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    dict set register_arrival [$inst getName] $arrival
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set repeated {}
+  foreach inst [lsort -unique $port_registers] {
+    set name [$inst getName]
+    if {![dict exists $register_arrival $name]} continue
+    set late [expr {[dict get $register_arrival $name] - $register_mean}]
+    if {$late <= $::env(BRX_PORT_CLOCK_LATE)} continue
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [lsearch -exact $repeated $net] < 0} {
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+      set box [$net getTermBBox]
+      if {[llength $loads] == 1 && [$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] > $::env(BRX_CLOCK_TAP_SEGMENT) * $::eco_dbu} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+        set load [lindex $loads 0]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]] \
+          -location [list [expr {($driver_x + $load_x) / 2.0 / $::eco_dbu}] [expr {($driver_y + $load_y) / 2.0 / $::eco_dbu}]] \
+          -buffer_name clock_port_repeater -net_name clock_port_wire
+        lappend repeated $net
+        puts [format "REPAIR port register %s %.3f ns after the register mean: a repeater on %s" $name $late [$net getName]]
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+
   # Slew and capacitance margins are 5%, not the placement margins, because
   # the parasitics here are extracted. Buffers that the larger margins would add
   # to nets within their limits only slow paths down.

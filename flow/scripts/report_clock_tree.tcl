@@ -110,7 +110,7 @@ foreach clock {clk ring_clk} {
 # Cells inserted after the tree carry the names that post_cts.tcl gives them.
 set patch_prefixes {
   sram_clock_buf sram_clock_tap clock_sink_buf port_clock_buf port_clock_tap clock_delay_buf clock_balance_tap
-  clock_tap_repeater clock_gate_buf clock_eco_buf slew_buf
+  clock_tap_repeater clock_gate_buf clock_eco_buf slew_buf clock_port_repeater
 }
 foreach clock {clk ring_clk} {
   set by_master [dict create]
