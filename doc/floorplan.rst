@@ -345,7 +345,25 @@ the cells that it added or resized, reroutes their nets and writes
 ``make final`` and in ``make signoff``. It finds the cells to repair by
 query, not by name.
 
-The repair run also balances the clock on the extracted wires
+Since commit 1db7a23 the flow runs two rounds (``BRX_REPAIR_ROUNDS``) and
+the clock balance below adds no stage (``BRX_CLOCK_ECO_ADD_ROUNDS`` = 0):
+it only makes late branch buffers with slow edges stronger and takes out
+delay stages ahead of late branches. With the tree of commit 776792c every
+balance that added stages on run S16's routed database left the spread
+between 0.96 and 1.15 ns after its first round, against 1.04 ns before it,
+with setup and hold worse, and the one that added most (1,039 stages)
+would also have taken the clock group towards its goal of 17 mW
+(``runs/s16_clock_power.rst``). The register spread of ``clk`` is
+therefore about 1.0 ns on the final layout, against the release 1.2 target
+of 0.35 ns, which stays open. A port register clocked more than
+``BRX_PORT_CLOCK_LATE`` (0.35 ns) after the register mean at slow gets an
+``sg13g2_buf_8`` repeater at the middle of the first net of its clock path,
+from the register up, that has one load and spans more than
+``BRX_CLOCK_TAP_SEGMENT`` (400 um), since sign-off holds port registers
+within 0.5 ns of the mean: in S16 ``u_mbist.bist_fail[6]`` came out
+0.53 ns after it, behind 620 um of such wire.
+
+The repair run can also balance the clock on the extracted wires
 (``flow/scripts/clock_balance_routed.tcl``), and a round is also called for
 when the register arrival spread of ``clk`` at slow is over
 ``BRX_CLOCK_ECO_WINDOW`` (0.22 ns) plus 0.02 ns or the setup slack is under

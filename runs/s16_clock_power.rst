@@ -165,3 +165,33 @@ is routed again from the tap to the stage. Commit 5ecf829 adds no stage on
 a net whose terminals span more than 100 um (``BRX_CLOCK_ECO_REACH``) and
 delays the branches below it instead. Both copies were stopped in their
 second round.
+
+======  =======  =========================================  ==========================
+Copy    Commit   Routed repair                              After round 1
+======  =======  =========================================  ==========================
+S16c    5ecf829  no stage on nets over 100 um               spread 0.957 ns, setup
+                                                            -0.407 ns, hold -0.352 ns
+S16d    5ecf829  no stage added (timing and design repair   spread 1.039 ns, setup
+                 only)                                      -0.584 ns, hold +0.049 ns
+======  =======  =========================================  ==========================
+
+S16c delayed 536 branches with 1,039 stages in its first round (predicted
+spread 0.679 ns) and 134 more in its second; at about 3 uW a stage (T20's
+1,511 stages drew 4.48 mW) that is about 3 mW on top of the tree's 13.1 mW.
+It was stopped in its third round. In S16d the setup figure is the flow's
+own, with ``scan_en`` and ``test_mode`` free: its worst paths run from
+``scan_en`` to the scan enables of queue entries and gates. With both held
+at 0, as sign-off's ``func`` mode holds them, the worst setup slack at slow
+read +0.625 ns (S16c: +0.591 ns). One round of repair cleared hold with
+156 hold buffers.
+
+The registers on port paths spread from 4.100 ns (``u_fmt.rpt_data[2]``)
+to 4.844 ns (``u_mbist.bist_fail[6]``) in S16d, against a register mean
+of 4.31 ns, and sign-off holds them within 0.5 ns of the mean. The latest
+are clocked through ``clknet_3_6__leaf_clk_bist``, 620 um of wire from an
+``sg13g2_buf_16`` to a single sink buffer, which took 0.61 ns at slow.
+Commit 1db7a23 therefore runs two rounds of repair with no balance stage
+and puts a repeater at the middle of such a net for a port register
+clocked more than 0.35 ns after the mean. S16d was stopped after its first
+round, and S16e ran commit 1db7a23's routed repair on S16's routed
+database.
