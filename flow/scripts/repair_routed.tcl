@@ -99,12 +99,14 @@ if {$step eq "repair"} {
   # PORT REGISTERS BEHIND LONG CLOCK WIRES
   # Sign-off holds the registers on port paths within 0.5 ns of the register
   # mean. A port register clocked more than BRX_PORT_CLOCK_LATE ns after the
-  # mean (slow) gets a repeater at the middle of the first net on its clock
-  # path, from the register up, that has a single load and spans more than
-  # BRX_CLOCK_TAP_SEGMENT um. In run S16, with no stage added by the
-  # balance, u_mbist.bist_fail[6] came out 0.53 ns after the mean behind
+  # mean (slow) gets a repeater for the load on its path of the first net of
+  # its clock path, from the register up, that spans more than
+  # BRX_CLOCK_TAP_SEGMENT um, halfway between the net's driver and that
+  # load. In run S16, with no stage added by the balance,
+  # u_mbist.bist_fail[6] came out 0.53 ns after the mean behind
   # clknet_3_6__leaf_clk_bist, 620 um of wire from an sg13g2_buf_16 to one
-  # sink buffer, which took 0.61 ns.
+  # sink buffer, which took 0.61 ns, and u_mbist.bist_fail[5] 0.50 ns after
+  # it behind clknet_3_2__leaf_clk_bist, 739 um to three loads.
   # Registers whose data pin an input port reaches, or whose output reaches
   # an output port, through buffers alone; the clock, scan and reset ports
   # aside, since sign-off holds scan_en and test_mode constant in func and
@@ -152,23 +154,20 @@ if {$step eq "repair"} {
     if {![dict exists $register_arrival $name]} continue
     set late [expr {[dict get $register_arrival $name] - $register_mean}]
     if {$late <= $::env(BRX_PORT_CLOCK_LATE)} continue
-    set net [[$inst findITerm CLK] getNet]
+    set load [$inst findITerm CLK]
+    set net [$load getNet]
     while {$net ne "NULL" && [lsearch -exact $repeated $net] < 0} {
       set driver ""
-      set loads {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver $iterm
-        } elseif {[$iterm isInputSignal]} {
-          lappend loads $iterm
         }
       }
       if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
       set box [$net getTermBBox]
-      if {[llength $loads] == 1 && [$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] > $::env(BRX_CLOCK_TAP_SEGMENT) * $::eco_dbu} {
+      if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] > $::env(BRX_CLOCK_TAP_SEGMENT) * $::eco_dbu} {
         lassign [$driver getAvgXY] found driver_x driver_y
-        lassign [[lindex $loads 0] getAvgXY] found load_x load_y
-        set load [lindex $loads 0]
+        lassign [$load getAvgXY] found load_x load_y
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]] \
           -location [list [expr {($driver_x + $load_x) / 2.0 / $::eco_dbu}] [expr {($driver_y + $load_y) / 2.0 / $::eco_dbu}]] \
           -buffer_name clock_port_repeater -net_name clock_port_wire
@@ -176,7 +175,8 @@ if {$step eq "repair"} {
         puts [format "REPAIR port register %s %.3f ns after the register mean: a repeater on %s" $name $late [$net getName]]
         break
       }
-      set net [[[$driver getInst] findITerm A] getNet]
+      set load [[$driver getInst] findITerm A]
+      set net [$load getNet]
     }
   }
 
