@@ -116,9 +116,11 @@ export BRX_CLOCK_ECO_MOVE = 80
 export BRX_CLOCK_ECO_REACH = 100
 export BRX_CLOCK_ECO_ADD_ROUNDS = 0
 # Rounds of the routed repair, and how late (ns, slow) after the register
-# mean a port register may be clocked before a long single-load clock net
-# of its path gets a repeater (sign-off allows 0.5 ns)
-export BRX_REPAIR_ROUNDS = 2
+# mean a port register may be clocked before a long clock net of its path
+# gets a repeater (sign-off allows 0.5 ns). One round cleared hold in run
+# S16 (copy S16f), and a second stopped in repair_design with RSZ-0074 (a
+# net whose global route reached one of its two pins).
+export BRX_REPAIR_ROUNDS = 1
 export BRX_PORT_CLOCK_LATE = 0.35
 
 # TIMING REPAIR
