@@ -195,3 +195,41 @@ and puts a repeater at the middle of such a net for a port register
 clocked more than 0.35 ns after the mean. S16d was stopped after its first
 round, and S16e ran commit 1db7a23's routed repair on S16's routed
 database.
+
+S16e ran commit 1db7a23, whose rule only repeated single-load nets: it put
+a repeater on ``clknet_3_6__leaf_clk_bist`` and took
+``u_mbist.bist_fail[6]`` from 0.53 to 0.23 ns after the mean, but
+``u_mbist.bist_fail[5]`` stayed 0.49 ns after it, behind
+``clknet_3_2__leaf_clk_bist`` (739 um to three loads). It was stopped in
+its second round. Commit a60ed5c repeats the first net over 400 um on the
+register's clock path whatever its load count, for the load on that path.
+
+S16f: the layout
+~~~~~~~~~~~~~~~~
+
+S16f ran commit a60ed5c's routed repair on S16's routed database. Its
+first round put repeaters on both nets (``bist_fail[5]`` 0.494 ns and
+``bist_fail[6]`` 0.531 ns after the mean), added 156 hold buffers and
+rerouted 333 nets; the next extraction read hold +0.049 ns, no slew or
+capacitance miss, setup -0.581 ns in the flow's own view (the ``scan_en``
+paths above) and a spread of 1.039 ns. The registers on port paths then
+spread from 4.101 to 4.581 ns at slow, within 0.27 ns of the register
+mean (4.31 ns). The second round stopped in ``repair_design``:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place20460/X'
+    and net 'net20451' at grid (471600, 392400): found route to 1 pins, expected 2
+
+Its database was not written, so ``5_route.odb`` stayed the first round's.
+Commit a799e62 runs one round (``BRX_REPAIR_ROUNDS`` = 1), which is what
+S16f's database is; the finish stage and the GDS were made from it with
+``do-finish`` and ``do-gds``. The flow inputs of the stages up to detailed
+routing have the same content at commits 776792c and a799e62 (the later
+commits change comments and the routed repair), so commit a799e62's flow
+should give this layout from a clean clone; that run has not been made.
+The estimate above on S16f's database after the round, with the slow
+corner's extracted capacitances, gave 13.29 mW for the clock group and
+33.71 mW in all.
+
+.. image:: s16_routed.png
