@@ -209,7 +209,7 @@ S16f: the layout
 
 S16f ran commit a60ed5c's routed repair on S16's routed database. Its
 first round put repeaters on both nets (``bist_fail[5]`` 0.494 ns and
-``bist_fail[6]`` 0.531 ns after the mean), added 156 hold buffers and
+``bist_fail[6]`` 0.531 ns after the mean), added 154 hold buffers and
 rerouted 333 nets; the next extraction read hold +0.049 ns, no slew or
 capacitance miss, setup -0.581 ns in the flow's own view (the ``scan_en``
 paths above) and a spread of 1.039 ns. The registers on port paths then
