@@ -18,26 +18,32 @@ check-pins`` compares the layout with it. The first full run with those
 pins, S14, did not converge in the routed clock balance and was stopped
 (spread 1.129 ns after two rounds, see ``runs/s13_s14_release_pins.rst``).
 Main also holds the repair of three RTL defects (commit 3123b1b). Their
-layout, S15's flow with the later rounds of commits 582b97f and 4739c94
-(``runs/s15_t19_defect_repairs.rst``), leaves the register spread at
-0.429 ns against 0.35 ns. The release run has not been made.
+layout is copy S16f of run S16 (``runs/s16_clock_power.rst``): the flow
+of commit 776792c up to detailed routing, from a clean clone, and the
+routed repair of commit a799e62. Its sign-off at commit a7c693f ended in
+``SIGNOFF PASS``. Its tree uses ``sg13g2_buf_8`` as the tree builder's
+root buffer and takes out clock buffers left without a load, and the
+routed repair adds no clock balance stage, so the register spread of
+``clk`` is 0.985 ns against 0.35 ns, which stays open. The release run has
+not been made.
 
 ===================================  ===========  ===========  ===========  ===========
-Figure                               Target       S12          S10          S6 (1.1)
+Figure                               Target       S16f         S12          S6 (1.1)
 ===================================  ===========  ===========  ===========  ===========
-Power, workload, typical             47 mW        35.09 mW     35.06 mW     64.69 mW
-Clock group                          17 mW        14.76 mW     14.75 mW     30.48 mW
-Sequential group                     reported     10.53 mW     10.54 mW     24.39 mW
-Setup slack, slow                    +0.2 ns      +0.278 ns    +0.183 ns    +0.606 ns
-Hold, fast                           0            +0.0035 ns   +0.019 ns    +0.059 ns
-Removal, shift, fast                 0            +0.283 ns    +0.274 ns    +0.101 ns
-Register spread of ``clk``, slow     0.35 ns      0.350 ns     0.356 ns     0.586 ns
-Slew, slow (pins over the limit)     0            0            1            0
-Ports at release 1.1's places        97           12           12           97
+Power, workload, typical             47 mW        33.17 mW     35.09 mW     64.69 mW
+Clock group                          17 mW        12.82 mW     14.76 mW     30.48 mW
+Sequential group                     reported     10.55 mW     10.53 mW     24.39 mW
+Setup slack, slow                    +0.2 ns      +0.650 ns    +0.278 ns    +0.606 ns
+Hold, fast                           0            +0.049 ns    +0.0035 ns   +0.059 ns
+Register spread of ``clk``, slow     0.35 ns      0.985 ns     0.350 ns     0.586 ns
+Port skew of ``clk``                 0.5 ns       0.397 ns     0.161 ns     0.209 ns
+Slew, slow (pins over the limit)     0            0            0            0
+Ports at release 1.1's places        97           97           12           97
 ===================================  ===========  ===========  ===========  ===========
 
-The last row was measured with ``make check-pins`` at commit 354fdfe on the
-final databases of those runs.
+S16f's hold figure is sign-off's worst hold or removal over both modes.
+S12's and S6's last row was measured with ``make check-pins`` at commit
+354fdfe on the final databases of those runs, S16f's by its own checks.
 
 Changes on main since release 1.1:
 
@@ -66,12 +72,17 @@ Changes on main since release 1.1:
 - Routed repair: from the fifth round on the clock balance only takes
   stages out (commit 582b97f), and a capacitance step follows the last
   round (commit 4739c94).
+- Clock power (commits 776792c to a799e62): ``sg13g2_buf_8`` as the tree
+  builder's root buffer, clock buffers without a load taken out after the
+  balance, one round of routed repair in which the clock balance adds no
+  stage, and a repeater on the long clock net of a late port register.
 - Checks: ``make gate-banks``, the stale-chain testbench that catches
   control mutant 105, power and setup goals in the sign-off configuration,
   ``make check-pins`` and the tree report's check that its walk reaches
   every register (commit ead41ac).
 
-The run records are ``runs/s13_s14_release_pins.rst``,
+The run records are ``runs/s16_clock_power.rst``,
+``runs/s15_t19_defect_repairs.rst``, ``runs/s13_s14_release_pins.rst``,
 ``runs/s10_s12_signoff.rst``, ``runs/s9_signoff.rst`` and
 ``runs/s8_signoff.rst``, the trials of the tree are in
 ``runs/c1_clock_tree_trials.rst`` and those of the routed balance in

@@ -52,6 +52,12 @@ S15    35b6b0d   sign-off        -0.333    -6.481     -0.350   0         n/a    
 T18    trial     routed repair   n/a       n/a        n/a      n/a       n/a    stopped, on S15's database
 T19    582b97f   sign-off        +0.24     0.00       +0.03    0         n/a    stopped in DRC
 T20    4739c94   sign-off        +0.236    0.00       +0.029   0         0      1,803,413, 59%
+T21    trials    clock tree      see T21   n/a        n/a      n/a       n/a    on S15's placement
+T22    776792c   routed repair   n/a       n/a        n/a      0         n/a    stopped, spread 0.986
+T23    trial     routed repair   n/a       n/a        n/a      0         n/a    stopped, spread 1.077
+S16    776792c   detailed route  n/a       n/a        n/a      0         0      stopped at the repair
+S16a-e copies    routed repair   n/a       n/a        n/a      0         n/a    stopped, on S16's database
+S16f   a799e62   sign-off        +0.650    0.00       +0.049   0         0      49,032 cells, 56.8%
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -106,7 +112,12 @@ routed repair on S15's database after round 4, which is that commit's full
 run, then the finish stage, and gives the flow's last extraction (its
 sign-off at 05b6cda was stopped in DRC). T20 added the capacitance step of
 4739c94 on T19's database, which a full run of that commit would not repeat
-exactly, and gives sign-off's figures at 44920b3.
+exactly, and gives sign-off's figures at 44920b3. T21 tried the tree
+stage on S15's placement, T22 and T23 the routed balance on S15's routed
+database. S16 is one ``make signoff`` from a clean clone of 776792c,
+stopped when its routed repair began; S16a to S16f ran later commits'
+routed repair on copies of its routed database, and S16f, with commit
+a799e62's single round, is the layout that sign-off passed at a7c693f.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
@@ -118,4 +129,5 @@ Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`s8_signoff` (with S7), :doc:`k1_routed_clock_balance`,
 :doc:`s9_signoff`, :doc:`k7_k8_routed_balance_rounds`,
 :doc:`s10_s12_signoff` (with S11), :doc:`s13_s14_release_pins` (with T15,
-T16 and T17), :doc:`s15_t19_defect_repairs` (with T18).
+T16 and T17), :doc:`s15_t19_defect_repairs` (with T18), :doc:`s16_clock_power` (with T21
+to T23 and S16a to S16f).

@@ -233,3 +233,53 @@ corner's extracted capacitances, gave 13.29 mW for the clock group and
 33.71 mW in all.
 
 .. image:: s16_routed.png
+
+Sign-off of S16f
+~~~~~~~~~~~~~~~~
+
+``make signoff-checks SIGNOFF_ARGS=--record NUM_CORES=8`` at commit
+a7c693f (flow files as at a799e62, ``signoff/pending`` holding only the
+own check's spread row), empty ``HOME`` and cleared environment, on S16f's
+build:
+
+::
+
+    PASS  slack        42 of 42 items passed, 83 s
+    PASS  clocks       16 of 16 items passed, 127 s
+    PASS  routing      6 of 6 items passed, 525 s
+    PASS  lvs          14 of 14 items passed, 852 s
+    PASS  power        4 of 4 items passed, 1667 s
+    PASS  gatesim      10 of 10 items passed, 2108 s
+    PASS  mutants      2 of 2 items passed, 2333 s
+    PASS  drc          3 of 3 items passed, 2398 s
+    PASS  goals        10 of 10 items passed, 0 s
+            note: sequential_power_mw = 10.546, with no bound
+    SIGNOFF PASS maumee_brx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other class (lock, design, size, structure, placement, antenna,
+bench, grid, parasitics, electrical, corners, crossings, equiv,
+constrained, sdc, exceptions, coverage, ir, macros, rtl) passed too. The
+``--record`` copy of ``runs/signoff.csv`` holds S16f's figures.
+
+=====================================  ============  ============  ============
+Figure (sign-off)                      S6 (1.1)      T20           S16f
+=====================================  ============  ============  ============
+Power, workload, typical               64.69 mW      45.83 mW      33.17 mW
+Clock group                            30.48 mW      25.35 mW      12.82 mW
+Sequential group                       24.39 mW      10.57 mW      10.55 mW
+Setup, slow, ``func``                  +0.606 ns     +0.236 ns     +0.650 ns
+Hold, fast (both modes)                +0.059 ns     +0.029 ns     +0.049 ns
+Port skew                              0.209 ns      0.248 ns      0.397 ns
+Clock-pin slew, typical                88 ps         -             65 ps
+IR drop                                0.205%        0.195%        0.195%
+Placed cells                           57,105        51,746        49,032
+Cell area, utilization                 961,126 um2   934,824 um2   870,798 um2, 56.8%
+Mutants, all and control               26/30, 16/20  28/30, 16/20  28/30, 16/20
+=====================================  ============  ============  ============
+
+The final clock report of the own checks read, at slow, registers from
+3.835 to 4.820 ns (mean 4.241 ns), a spread of 0.985 ns against 0.35 ns,
+and failed, as ``signoff/pending`` says; the tree report counted 2,753
+``clk`` tree buffers (163 ``sg13g2_buf_16``, 1,390 ``sg13g2_buf_8``, 761
+``sg13g2_buf_4``, 439 ``sg13g2_buf_2``) and 102 gates. The other own
+checks are listed below as they ended.

@@ -20,17 +20,23 @@ buildable from its commit, as does release 1.0 (commit fd38cfd, run S1).
 
 Main holds the release 1.2 work, a power recovery by register-bank clock
 gating and a leaner clock tree, and the repair of three RTL defects
-(commit 3123b1b, section Defect repairs). Main is **not signed off**. Its
-layout is trial T20: run S15's flow from a clean clone of commit 35b6b0d
-up to the fourth round of the routed repair, then the fifth and sixth
-rounds of commit 582b97f, which take clock stages out only, the
-capacitance step of commit 4739c94, and the finish stage
-([runs/s15_t19_defect_repairs.rst](runs/s15_t19_defect_repairs.rst)).
-Its sign-off (`make signoff-checks` at commit 44920b3) ended in `SIGNOFF FAIL` on one goal only: the clock group draws 25.35 mW against release 1.2's 17 mW (total 45.83 mW against 47), because the diverging balance rounds of S15 added stages all over the tree. Every other class passed, with setup +0.236 ns at slow, hold +0.029 ns at fast, DRC and LVS clean. Its own checks were still running when this was written. The register arrival spread of `clk` is 0.432 ns in the
-routed repair's last extraction, against release 1.2's 0.35 ns, and stands
-in `signoff/pending`. Release 1.2 itself has not been made. The figures of
-this README come from runs S6 (release 1.1), S10, S12, S14, S15 and trials
-T16, T17, T19 and T20, as each table and paragraph says.
+(commit 3123b1b, section Defect repairs). Its layout is run S16: one
+`make signoff` from a clean clone of commit 776792c up to detailed routing,
+then the routed repair of commit a799e62 on that routed database (copy
+S16f), the finish stage and the GDS
+([runs/s16_clock_power.rst](runs/s16_clock_power.rst)). `make
+signoff-checks SIGNOFF_ARGS=--record` at commit a7c693f on that layout
+ended in **`SIGNOFF PASS`** (29 classes passed, `signoff/pending` holding
+one own-check row): setup +0.650 ns at slow, hold +0.049 ns at fast, clock
+group 12.82 mW against release 1.2's 17 mW, 33.17 mW in all against 47 mW,
+port skew 0.397 ns against 0.5 ns, DRC and LVS clean. One own check
+fails: the final clock report reads a register arrival spread of `clk` of
+0.985 ns at slow against release 1.2's 0.35 ns, because the routed repair
+no longer balances the clock (section Status); it stands in
+`signoff/pending`. The flow has not yet been run from a clean clone of a
+single commit to this layout, and release 1.2 itself has not been made.
+The figures of this README come from runs S6 (release 1.1), S10, S12,
+S16 and trial T20, as each table and paragraph says.
 
 ## Targets and results
 
@@ -66,34 +72,33 @@ unless the run column says otherwise.
 
 ### Release 1.2 so far
 
-Figures of runs S12 (one `make signoff` from a clean clone of commit
-13e8d69) and S10 (commit 3e05958's routed repair on commit 08ff294's tree),
-against the targets of release 1.2 and the figures of S6
-([runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst)). The last row was
-measured afterwards on the final databases of those runs with `make
-check-pins` at commit 354fdfe. S14, the first full run with the pins at
-their release 1.1 places, was stopped in its routed repair and has no
-sign-off figures; its stage figures are in
-[runs/s13_s14_release_pins.rst](runs/s13_s14_release_pins.rst).
+Figures of copy S16f of run S16 (sign-off at commit a7c693f and its own
+checks, [runs/s16_clock_power.rst](runs/s16_clock_power.rst)), of run S12
+(one `make signoff` from a clean clone of commit 13e8d69,
+[runs/s10_s12_signoff.rst](runs/s10_s12_signoff.rst)) and of S6, against
+the targets of release 1.2. S12's last row was measured afterwards on its
+final database with `make check-pins` at commit 354fdfe. Trial T20, the
+layout of the defect repairs before S16, failed the clock group goal with
+25.35 mW ([runs/s15_t19_defect_repairs.rst](runs/s15_t19_defect_repairs.rst)).
 
-| Target | Limit | S12 | S10 | S6 |
+| Target | Limit | S16f | S12 | S6 |
 | --- | --- | --- | --- | --- |
-| Power, workload, typical | at most 47 mW | 35.09 mW | 35.06 mW | 64.69 mW |
-| Clock group | at most 17 mW | 14.76 mW | 14.75 mW | 30.48 mW |
-| Sequential group | reported | 10.53 mW | 10.54 mW | 24.39 mW |
-| Setup slack, slow, `func` | at least +0.2 ns | +0.278 ns | **+0.183 ns** | +0.606 ns |
-| Hold and removal, all corners and modes | >= 0 | +0.0035 ns (hold, fast) | +0.019 ns (hold, fast) | +0.059 ns |
-| Register spread of `clk`, slow, final layout | 0.35 ns | 0.350 ns | **0.356 ns** | 0.586 ns |
-| Port skew of `clk`, slow, `func` | 0.5 ns | 0.161 ns | 0.174 ns | 0.209 ns |
-| Clock-pin slew, typical | 150 ps | 74 ps | 74 ps | 88 ps |
-| Slew, capacitance, fanout | Liberty limits | pass | **1 pin over** (`A_BIST_WEN` of `u_slot1`, 0.611 ns of 0.595) | pass |
-| DRC, LVS, antenna, routing, IR | clean | clean (IR 0.136/0.124%) | clean (IR 0.137/0.126%) | clean |
-| Logic cells (buffers and ties aside) | - | 32,128 | 32,128 | 39,888 |
-| Placed cells | - | 49,919 | 49,719 | 57,105 |
+| Power, workload, typical | at most 47 mW | 33.17 mW | 35.09 mW | 64.69 mW |
+| Clock group | at most 17 mW | 12.82 mW | 14.76 mW | 30.48 mW |
+| Sequential group | reported | 10.55 mW | 10.53 mW | 24.39 mW |
+| Setup slack, slow, `func` | at least +0.2 ns | +0.650 ns | +0.278 ns | +0.606 ns |
+| Hold and removal, all corners and modes | >= 0 | +0.049 ns (hold, fast, both modes) | +0.0035 ns (hold, fast) | +0.059 ns |
+| Register spread of `clk`, slow, final layout | 0.35 ns | **0.985 ns** | 0.350 ns | 0.586 ns |
+| Port skew of `clk` | 0.5 ns | 0.397 ns | 0.161 ns | 0.209 ns |
+| Clock-pin slew, typical | 150 ps | 65 ps | 74 ps | 88 ps |
+| Slew, capacitance, fanout | Liberty limits | pass | pass | pass |
+| DRC, LVS, antenna, routing, IR | clean | clean (IR 0.195%) | clean (IR 0.136/0.124%) | clean |
+| Logic cells (buffers and ties aside) | - | 32,365 | 32,128 | 39,888 |
+| Placed cells, utilization | - | 49,032, 56.8% | 49,919 | 57,105, 59.7% |
 | Clock gates | - | 104 | 104 | 3 |
-| Bench, five runs (processor time) | 40 s | **92 s** | **76 s** | 36.6 s |
-| Mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 26 of 30, 16 of 20 |
-| Ports at their release 1.1 places (`make check-pins`) | 97 of 97 | **12 of 97** | **12 of 97** | 97 of 97 |
+| Bench, five runs (processor time) | 40 s | **104 s** | **92 s** | 36.6 s |
+| Mutants, all and control | 85%, 70% | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | 26 of 30, 16 of 20 |
+| Ports at their release 1.1 places (`make check-pins`) | 97 of 97 | 97 of 97 | **12 of 97** | 97 of 97 |
 
 ## Defect repairs
 
@@ -170,6 +175,7 @@ in all unless stated):
   to four rounds since commit 3e05958; [doc/floorplan.rst](doc/floorplan.rst),
   section Repair on the routed design): it took the spread from 1.2 ns to
   0.41 ns in S9, from 1.46 ns to 0.356 ns in S10 and to 0.350 ns in S12.
+  It adds no stage since commit 1db7a23 (section Release 1.2, open).
   The trials are in
   [runs/k1_routed_clock_balance.rst](runs/k1_routed_clock_balance.rst)
   (on S8's database) and
@@ -198,9 +204,10 @@ in all unless stated):
   placement, and `make check-pins` on the final layout (and in CI on the
   placed design), which fails S8 to S12 and passes S6, with
   `check-pins-bad` rejecting a pin moved by one track.
-- The routed repair's fifth and sixth rounds only take clock stages out
-  (commit 582b97f), after S15's balance diverged, and a capacitance step
-  follows the last round (commit 4739c94). The repair's lookup of a driver
+- The routed repair's later rounds only take clock stages out (commit
+  582b97f, after S15's balance diverged; every round since commit
+  1db7a23), and a capacitance step follows the last round (commit
+  4739c94). The repair's lookup of a driver
   or load by the timer's name now finds names with a bus index, which it
   had never found before.
 - The tree report's walk passes the routed balance's delay cells and fails
@@ -208,43 +215,50 @@ in all unless stated):
   final tree reports of S9 to S12 had left out the 41 gates and 2,208
   registers behind such cells; their spread and power figures came from
   other reports and stand.
+- The clock group back under its goal (run S16,
+  [runs/s16_clock_power.rst](runs/s16_clock_power.rst)): the tree builder's
+  root buffer, which it also uses at the root of every gated subtree and
+  for its delay buffers, is an `sg13g2_buf_8` (commit 776792c; on S15's
+  placement the tree stage fell from an estimated 21.4 to 14.6 mW), clock
+  buffers left without a load by the balance are taken out once after it
+  (145 buffers, to 13.1 mW), and the routed repair adds no clock balance
+  stage (commit 1db7a23). Sign-off read 12.82 mW on S16f against 25.35 mW
+  on T20.
+- A port register clocked more than 0.35 ns after the register mean on the
+  routed layout gets a repeater on the first clock net of its path over
+  400 um (commits 1db7a23 and a60ed5c): `u_mbist.bist_fail[5]` and `[6]`
+  went from 0.49 and 0.53 ns after the mean to within 0.27 ns of it.
 
 Release 1.2, open:
 
-- The clock spread with the pins at their release 1.1 places. S14 read
-  1.372 ns after detailed routing and did not converge in the routed
-  balance (1.106 and 1.129 ns after two rounds). Trial T16 on S14's
-  placement reached 0.286 ns in the final clock report with the slew pass
-  after each balance pass (commit f659564). S15, the first full run with
-  that tree step and the fanout split of 648761a, read 0.641 ns after the
-  tree and 0.968 ns after detailed routing, and its routed balance diverged
-  (1.629, 0.662, 0.680 and 0.863 ns after rounds 1 to 4): its delay stages
-  were legalized up to 150 um from the pins that they drive and read up to
-  0.6 ns against the 0.1 to 0.2 ns planned. The rounds that only take
-  stages out (commit 582b97f) brought T19 to 0.429 ns, against 0.35 ns.
-  Trial T18, which let legalization move neighbours of new cells, cut the
-  largest displacement from 151 to 77 um but tripled the nets to route
-  again, and was stopped. The next step is to keep the balance's stages
-  where they were planned (room made for them, or a stage that moves far
-  taken out again before routing).
-- The clock power goal: 25.35 mW in T20 against 17 mW (S12: 14.76 mW),
-  in `signoff/pending`.
-- T20's own checks and `make views`, and a full run of main's flow: T20 is
-  not identical to one, because the fixed name lookup of 4739c94 would also
-  act in rounds 1 to 4.
-- The release run of 1.2, `make views` re-measured in
-  [doc/integration.rst](doc/integration.rst) and `runs/signoff.csv` for
-  release 1.2 wait for a layout that passes.
-- Hold at fast is +0.029 ns in T20 (+0.0035 ns in S12), inside the limit
+- The register spread of `clk`: 0.985 ns at slow in S16f's final clock
+  report against 0.35 ns (`signoff/pending`). With the tree of commit
+  776792c every routed clock balance tried on S16's routed database
+  (copies S16a to S16c) left the spread between 0.96 and 1.15 ns after its
+  first round, against 1.04 ns before it, with setup and hold worse: stages
+  that cannot be placed beside their pins stand in crowded bins (trials T22
+  and T23), and a stage at the end of a long tap wire read 0.91 ns for
+  0.1 ns once the wire was routed again. The earlier flow, whose balance
+  added 1,511 stages, reached 0.432 ns on T20 at 25.35 mW. A balance that
+  closes the spread within the power goal is not in hand; the spread now
+  has no sign-off consequence (setup +0.650 ns, port skew 0.397 ns).
+- A run of main's flow from a clean clone of a single commit to the final
+  layout. S16f was made by the flow of commit 776792c up to detailed
+  routing and the routed repair of commit a60ed5c, stopped after its first
+  round, which is what commit a799e62 runs; the inputs of the stages up to
+  detailed routing have the same content at both commits.
+- A second round of the routed repair stopped in `repair_design` with
+  RSZ-0074 on S16f (a net whose global route reached one of its two pins);
+  the flow runs one round since commit a799e62.
+- The release run of 1.2, and `make views` re-measured in
+  [doc/integration.rst](doc/integration.rst), which keeps release 1.1's
+  tables and lists S9's main figures. `runs/signoff.csv` holds S16f's
+  figures (sign-off's `--record` at commit a7c693f).
+- Hold at fast is +0.049 ns in S16f (+0.0035 ns in S12), inside the limit
   with little room.
-- `make views` passed in S9 and S10 (S10: the chip-level model check within
-  0.020 ns at slow, typ and fast), but
-  [doc/integration.rst](doc/integration.rst) keeps release 1.1's tables
-  until release 1.2 is signed off; it lists S9's main figures.
-- The bench takes 92 s of processor time in S12 and 76 s in S10 (79 s in
-  S9, 90.4 s in S8) against 40 s, because every gate is a derived clock in simulation.
-  Sign-off passes the bench with a note, and gate-level simulation took
-  2,220 s in S9 (909 s in S6).
+- The bench takes 104 s of processor time in S16f and 92 s in S12 against
+  40 s, because every gate is a derived clock in simulation. Sign-off
+  passes the bench with a note.
 
 Closed, release 1.1:
 
