@@ -281,5 +281,14 @@ The final clock report of the own checks read, at slow, registers from
 3.835 to 4.820 ns (mean 4.241 ns), a spread of 0.985 ns against 0.35 ns,
 and failed, as ``signoff/pending`` says; the tree report counted 2,753
 ``clk`` tree buffers (163 ``sg13g2_buf_16``, 1,390 ``sg13g2_buf_8``, 761
-``sg13g2_buf_4``, 439 ``sg13g2_buf_2``) and 102 gates. The other own
-checks are listed below as they ended.
+``sg13g2_buf_4``, 439 ``sg13g2_buf_2``) and 102 gates. Every other own
+check passed, each with its damaged counterpart rejected:
+``check-floorplan``, ``check-pins`` (97 of 97 ports at their release 1.1
+places), ``check-top-metal``, ``scan-sim`` (eight chains), ``reset-sim``,
+``mutant-proof``, ``clock-report-final-bad``, ``clock-tree-report-final``
+and ``clock-tree-report-bad``, ``views`` (hand-off constraints against the
+flow's at every corner and mode; timing models against the flat netlist
+within 0.008 ns at slow, typ and fast) and ``views-bad``, the stale-chain
+bench, the memory-test start, detector fill, fetch start, window end and
+ring benches, and ``gate-banks``. ``make signoff-checks`` therefore
+exited with status 2, on ``clock-report-final`` alone.

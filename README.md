@@ -29,8 +29,8 @@ signoff-checks SIGNOFF_ARGS=--record` at commit a7c693f on that layout
 ended in **`SIGNOFF PASS`** (29 classes passed, `signoff/pending` holding
 one own-check row): setup +0.650 ns at slow, hold +0.049 ns at fast, clock
 group 12.82 mW against release 1.2's 17 mW, 33.17 mW in all against 47 mW,
-port skew 0.397 ns against 0.5 ns, DRC and LVS clean. One own check
-fails: the final clock report reads a register arrival spread of `clk` of
+port skew 0.397 ns against 0.5 ns, DRC and LVS clean. Every own check
+passed but one: the final clock report reads a register arrival spread of `clk` of
 0.985 ns at slow against release 1.2's 0.35 ns, because the routed repair
 no longer balances the clock (section Status); it stands in
 `signoff/pending`. The flow has not yet been run from a clean clone of a
@@ -250,9 +250,10 @@ Release 1.2, open:
 - A second round of the routed repair stopped in `repair_design` with
   RSZ-0074 on S16f (a net whose global route reached one of its two pins);
   the flow runs one round since commit a799e62.
-- The release run of 1.2, and `make views` re-measured in
-  [doc/integration.rst](doc/integration.rst), which keeps release 1.1's
-  tables and lists S9's main figures. `runs/signoff.csv` holds S16f's
+- The release run of 1.2, and the tables of
+  [doc/integration.rst](doc/integration.rst) measured again, which keep
+  release 1.1's figures and list S9's main figures. `make views` passed on
+  S16f (models against the flat netlist within 0.008 ns). `runs/signoff.csv` holds S16f's
   figures (sign-off's `--record` at commit a7c693f).
 - Hold at fast is +0.049 ns in S16f (+0.0035 ns in S12), inside the limit
   with little room.
