@@ -345,8 +345,10 @@ the cells that it added or resized, reroutes their nets and writes
 ``make final`` and in ``make signoff``. It finds the cells to repair by
 query, not by name.
 
-Since commit 1db7a23 the flow runs two rounds (``BRX_REPAIR_ROUNDS``) and
-the clock balance below adds no stage (``BRX_CLOCK_ECO_ADD_ROUNDS`` = 0):
+Since commit a799e62 the flow runs one round (``BRX_REPAIR_ROUNDS``; a
+second stopped in ``repair_design`` with RSZ-0074 in run S16), and since
+commit 1db7a23 the clock balance below adds no stage
+(``BRX_CLOCK_ECO_ADD_ROUNDS`` = 0):
 it only makes late branch buffers with slow edges stronger and takes out
 delay stages ahead of late branches. With the tree of commit 776792c every
 balance that added stages on run S16's routed database left the spread
@@ -408,9 +410,11 @@ out again, and the window is 0.22 ns, 0.13 ns inside the limit: in S10's
 third and fourth rounds routing moved the spread out by 0.08 ns against the
 prediction.
 
-Up to six rounds run, each on a fresh extraction, and a seventh extraction
-reports the result. The fifth and sixth rounds add no clock stage. They
-only take stages of earlier rounds out of branches that arrive late, of any
+When the settings allow them, up to ``BRX_REPAIR_ROUNDS`` rounds run, each
+on a fresh extraction, and one more extraction reports the result; runs
+S15 and earlier ran up to six. Rounds after the first
+``BRX_CLOCK_ECO_ADD_ROUNDS`` (four in S15) add no clock stage. They only
+take stages of earlier rounds out of branches that arrive late, of any
 size, and repair timing as the other rounds do. In run S15 the stages of the
 first four rounds were legalized up to 150 um from the pins that they
 drive, with every unchanged cell locked, and read up to 0.6 ns against the
