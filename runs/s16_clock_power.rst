@@ -292,3 +292,13 @@ within 0.008 ns at slow, typ and fast) and ``views-bad``, the stale-chain
 bench, the memory-test start, detector fill, fetch start, window end and
 ring benches, and ``gate-banks``. ``make signoff-checks`` therefore
 exited with status 2, on ``clock-report-final`` alone.
+
+S17: a check of the stages up to routing
+----------------------------------------
+
+Run S17 started ``make final`` at 8 threads, empty ``HOME`` and cleared
+environment, from a clean clone of commit b48d870, to see whether the
+current flow gives S16's databases. Its ``3_place.odb`` and ``4_cts.odb``
+are byte for byte S16's, and the log of its global route equals S16's but
+for run times and folder names; its ``5_1_grt.odb`` is not byte for byte
+S16's, and the cause was not looked into.
