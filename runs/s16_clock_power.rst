@@ -301,4 +301,7 @@ environment, from a clean clone of commit b48d870, to see whether the
 current flow gives S16's databases. Its ``3_place.odb`` and ``4_cts.odb``
 are byte for byte S16's, and the log of its global route equals S16's but
 for run times and folder names; its ``5_1_grt.odb`` is not byte for byte
-S16's, and the cause was not looked into.
+S16's, and the cause was not looked into. Its routed database before the
+routed repair (``5_route_before_repair_1.odb``) is byte for byte S16's
+``5_route.odb``, and its first extraction read the same figures (setup
++0.122 ns, hold -0.224 ns, spread 1.037 ns).
