@@ -20,7 +20,8 @@ pins, S14, did not converge in the routed clock balance and was stopped
 Main also holds the repair of three RTL defects (commit 3123b1b). Their
 layout is copy S16f of run S16 (``runs/s16_clock_power.rst``): the flow
 of commit 776792c up to detailed routing, from a clean clone, and the
-routed repair of commit a799e62. Its sign-off at commit a7c693f ended in
+routed repair of commit a799e62, which run S17 built again from a clean
+clone of commit b48d870. Its sign-off at commit a7c693f ended in
 ``SIGNOFF PASS``. Its tree uses ``sg13g2_buf_8`` as the tree builder's
 root buffer and takes out clock buffers left without a load, and the
 routed repair adds no clock balance stage, so the register spread of

@@ -58,6 +58,7 @@ T23    trial     routed repair   n/a       n/a        n/a      0         n/a    
 S16    776792c   detailed route  n/a       n/a        n/a      0         0      stopped at the repair
 S16a-e copies    routed repair   n/a       n/a        n/a      0         n/a    stopped, on S16's database
 S16f   a799e62   sign-off        +0.650    0.00       +0.049   0         0      49,032 cells, 56.8%
+S17    b48d870   GDS             n/a       n/a        n/a      0         0      S16f's layout again
 =====  ========  ==============  ========  =========  =======  ========  =====  ====================
 
 R runs use an RTL snapshot taken before commit 29f1c7b (without the clock-gate
@@ -118,6 +119,7 @@ database. S16 is one ``make signoff`` from a clean clone of 776792c,
 stopped when its routed repair began; S16a to S16f ran later commits'
 routed repair on copies of its routed database, and S16f, with commit
 a799e62's single round, is the layout that sign-off passed at a7c693f.
+S17, ``make final`` from a clean clone of b48d870, built the same layout.
 
 Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`p3_clock_gate_test_enable`, :doc:`r1_first_route`,
@@ -130,4 +132,4 @@ Records: :doc:`p1_first_placement`, :doc:`p2_scan_inputs`,
 :doc:`s9_signoff`, :doc:`k7_k8_routed_balance_rounds`,
 :doc:`s10_s12_signoff` (with S11), :doc:`s13_s14_release_pins` (with T15,
 T16 and T17), :doc:`s15_t19_defect_repairs` (with T18), :doc:`s16_clock_power` (with T21
-to T23 and S16a to S16f).
+to T23, S16a to S16f and S17).

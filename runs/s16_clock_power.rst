@@ -226,8 +226,8 @@ Commit a799e62 runs one round (``BRX_REPAIR_ROUNDS`` = 1), which is what
 S16f's database is; the finish stage and the GDS were made from it with
 ``do-finish`` and ``do-gds``. The flow inputs of the stages up to detailed
 routing have the same content at commits 776792c and a799e62 (the later
-commits change comments and the routed repair), so commit a799e62's flow
-should give this layout from a clean clone; that run has not been made.
+commits change comments and the routed repair), and run S17 below built
+the same layout from a clean clone of commit b48d870.
 The estimate above on S16f's database after the round, with the slow
 corner's extracted capacitances, gave 13.29 mW for the clock group and
 33.71 mW in all.
@@ -293,10 +293,10 @@ bench, the memory-test start, detector fill, fetch start, window end and
 ring benches, and ``gate-banks``. ``make signoff-checks`` therefore
 exited with status 2, on ``clock-report-final`` alone.
 
-S17: a check of the stages up to routing
-----------------------------------------
+S17: the same layout from a clean clone
+---------------------------------------
 
-Run S17 started ``make final`` at 8 threads, empty ``HOME`` and cleared
+Run S17 ran ``make final`` at 8 threads, empty ``HOME`` and cleared
 environment, from a clean clone of commit b48d870, to see whether the
 current flow gives S16's databases. Its ``3_place.odb`` and ``4_cts.odb``
 are byte for byte S16's, and the log of its global route equals S16's but
@@ -304,4 +304,10 @@ for run times and folder names; its ``5_1_grt.odb`` is not byte for byte
 S16's, and the cause was not looked into. Its routed database before the
 routed repair (``5_route_before_repair_1.odb``) is byte for byte S16's
 ``5_route.odb``, and its first extraction read the same figures (setup
-+0.122 ns, hold -0.224 ns, spread 1.037 ns).
++0.122 ns, hold -0.224 ns, spread 1.037 ns). Its routed repair ran one
+round with the same figures as S16f's, and its ``6_final.odb``,
+``6_final.def`` and ``6_final.v`` are byte for byte S16f's; its
+``6_final.spef`` differs in the date line alone, and KLayout's layout
+comparison (``LayoutDiff``) finds its ``6_final.gds`` equal to S16f's. The
+flow of commit b48d870 therefore builds S16f's layout from a clean clone.
+S17 had no sign-off of its own.

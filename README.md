@@ -33,10 +33,11 @@ port skew 0.397 ns against 0.5 ns, DRC and LVS clean. Every own check
 passed but one: the final clock report reads a register arrival spread of `clk` of
 0.985 ns at slow against release 1.2's 0.35 ns, because the routed repair
 no longer balances the clock (section Status); it stands in
-`signoff/pending`. The flow has not yet been run from a clean clone of a
-single commit to this layout, and release 1.2 itself has not been made.
+`signoff/pending`. Run S17, `make final` from a clean clone of commit
+b48d870, built the same layout (the same final database, DEF and netlist
+byte for byte, and an equal GDS). Release 1.2 itself has not been made.
 The figures of this README come from runs S6 (release 1.1), S10, S12,
-S16 and trial T20, as each table and paragraph says.
+S16, S17 and trial T20, as each table and paragraph says.
 
 ## Targets and results
 
@@ -242,11 +243,6 @@ Release 1.2, open:
   added 1,511 stages, reached 0.432 ns on T20 at 25.35 mW. A balance that
   closes the spread within the power goal is not in hand; the spread now
   has no sign-off consequence (setup +0.650 ns, port skew 0.397 ns).
-- A run of main's flow from a clean clone of a single commit to the final
-  layout. S16f was made by the flow of commit 776792c up to detailed
-  routing and the routed repair of commit a60ed5c, stopped after its first
-  round, which is what commit a799e62 runs; the inputs of the stages up to
-  detailed routing have the same content at both commits.
 - A second round of the routed repair stopped in `repair_design` with
   RSZ-0074 on S16f (a net whose global route reached one of its two pins);
   the flow runs one round since commit a799e62.
