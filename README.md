@@ -241,8 +241,8 @@ Release 1.2, open:
   and T23), and a stage at the end of a long tap wire read 0.91 ns for
   0.1 ns once the wire was routed again. The earlier flow, whose balance
   added 1,511 stages, reached 0.432 ns on T20 at 25.35 mW. A balance that
-  closes the spread within the power goal is not in hand; the spread now
-  has no sign-off consequence (setup +0.650 ns, port skew 0.397 ns).
+  closes the spread within the power goal is not in hand; sign-off passed
+  with this spread (setup +0.650 ns, port skew 0.397 ns).
 - A second round of the routed repair stopped in `repair_design` with
   RSZ-0074 on S16f (a net whose global route reached one of its two pins);
   the flow runs one round since commit a799e62.
