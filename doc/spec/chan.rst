@@ -74,7 +74,7 @@ Kaiser-windowed sinc with cutoff 15 kHz and beta 5 at 1.6 MS/s, scaled so
 that the largest branch sum of magnitudes, max over p of the sum over m of
 abs(h[p + 64m]), is 32,760, and rounded half up to integers. The taps are
 symmetric (h[i] = h[511 - i]), so the ROM holds taps 0 to 255. The result
-passes 0 to 10 kHz within 0.03 dB and rejects at least 51.7 dB from 20 kHz and
+passes 0 to 10 kHz within 0.03 dB and rejects at least 51.6 dB from 20 kHz and
 61 dB from 25 kHz. ``model/brx/tables.py`` designs the taps and writes the
 ROM module ``brx_chan_coef``.
 
